@@ -1,0 +1,456 @@
+Houting-NPU plan
+================
+
+The Houting-NPU is the inference accelerator of an edge-AI SoC. It runs ternary-weight layers (weights
+of -1, 0 and +1) on INT8 activations, four tokens at a time, in ASAP7 at 937.5 MHz. Only the nonzero
+weights are stored, as one list of input indices per output channel, so a zero weight costs no cycle.
+As in Cambricon-X (AI high-performance computing: the Cambricon NPU, section Cambricon-X), the zeros
+are removed from the weights ahead of time and the activations that the remaining weights need are
+selected by index at run time. Here every lane gathers its own activations from banked SRAM.
+
+The design is eight identical hardened tiles (``npu_tile``) and a top level (``npu_top``). Every
+activation fill is broadcast to all tiles. Each tile keeps its own weight lists and walks them, so the
+tiles compute different output channels of the same layer. What is seen at the ports, the data formats
+and the registers are given in the interface specification (Interface of npu_top) and are not repeated
+here.
+
+Units
+-----
+
+Tile
+~~~~
+
+The tile has eight lanes (parameter ``LANES``, even, 6 to 8 accepted after trial synthesis). Weight
+buffers are shared by lane pairs, so the buffer count is ``LANES/2``.
+
+=====================  ========================================================================
+Unit                   Contents
+=====================  ========================================================================
+Port band              A register on every tile port, in a band along the spine edge
+Fill                   Writes one activation beat into all 16 banks, or one weight beat into all
+                       four weight buffers, in a cycle. Writes happen only while the tile is idle.
+Weight buffers         4 x ``fakeram_256x128``. Buffer ``b`` holds lane ``2b`` on even words and
+                       lane ``2b+1`` on odd words, and its reads alternate between the two lanes.
+Entry FIFOs            One per lane, 16 entries, written a word (8 entries) at a time, read one
+                       entry a cycle
+Address generators     One per lane. Decodes the FIFO head into the request register
+                       ``{valid, bank, word, sign, eol}``.
+Arbiters               One per bank at the centre of the tile, round-robin over the lanes, with
+                       priority requesters served first
+Load balancing         A registered priority bit per lane, set while the lane has more entries
+                       left than the tile average (from the entry total in its header)
+Address crossbar       Granted word address and chip enable, registered, then out to each bank
+                       through the MBIST mux beside the macro
+Activation banks       16 x ``fakeram7_256x32``, one feature of four tokens per word
+Data crossbar          Bank read registers, then a 16:1 mux per lane, selected by the bank number
+                       carried down the lane pipeline
+Lanes                  Four 20-bit add/subtract accumulators and a result register, so that the
+                       next list can start while the last result waits for the drain
+Drain                  Round-robin over the result registers, one drain beat a cycle, sent on
+                       drain credit, with the done token after the last result
+MBIST slave            Applies each MBIST command to all 20 macros at once, compares the read
+                       data and keeps a sticky fail flag per macro
+=====================  ========================================================================
+
+The two lanes on one weight buffer each get a word of eight entries every other cycle at most, four
+times what a lane can use. A lane asks for the next word once eight places in its FIFO are free. The
+word arrives within four cycles, counting the wait for the partner lane's slot, while at least eight
+entries are still queued, so the FIFO does not run dry in steady state.
+
+Top
+~~~
+
+=====================  ========================================================================
+Unit                   Contents
+=====================  ========================================================================
+Stream input           Two-beat input buffer, TDEST decode, one busy flag per tile, packet and
+                       error tracking
+Broadcast spine        512-bit bus up the spine, registered only where one cycle cannot reach a
+                       tile row, feeding the left and right tile of each row
+Drain collection       A four-entry buffer per tile with its credit return, and one merged drain
+                       bus down the spine. At each row a stage merges the two tiles with the bus
+                       from above, weighted by the number of tiles behind each input.
+Requantization         Four 20 x 16 multipliers (one per token), round, shift and saturate,
+                       pipelined over two cycles
+Output stream          FIFO and the 128-bit output register
+Control registers      Register-port slave in ``reg_clk``, toggle handshake into ``clk``,
+                       registers and counters in ``clk``
+TAP                    IEEE 1149.1 controller, 4-bit instruction register, IDCODE, BYPASS and the
+                       three MBIST data registers
+MBIST controller       March C- sequencer in ``clk``, started from the TAP, broadcasting
+                       ``{op, word, data}`` to all tiles, 160 fail flags and a done flag
+=====================  ========================================================================
+
+Memories
+--------
+
+All memories are ASAP7 fakeram macros behind the wrappers ``npu_sram_256x32`` and
+``npu_sram_256x128``. Sizes are from the platform LEF. Both macros have their signal pins on one long
+side, on M4, so they are placed in R0 or MY only.
+
+======================  ==============  ===========  ========  ========  ==============
+Macro                   Size (um)       Area (um2)   Per tile  Chip      Area per tile
+======================  ==============  ===========  ========  ========  ==============
+``fakeram7_256x32``     8.36 x 42.0     351.12       16        128       5,617.92
+``fakeram_256x128``     16.72 x 84.0    1,404.48     4         32        5,617.92
+Total                                                20        160       11,235.84
+======================  ==============  ===========  ========  ========  ==============
+
+The timing view of both macros is typical-only, with 218 ps from clock to read data and 50 ps of
+setup. Figures that rest on it are estimates.
+
+Tile pipeline
+-------------
+
+A lane's request and its bank's grant close a one-cycle loop. The lane that is granted pops its FIFO
+and loads its next request in the same cycle, and a lane that loses presents the same request again.
+We keep that loop inside the centre of the tile by placing the arbiters beside the lanes, and we
+register the granted address there. The cross-tile address wire and the MBIST mux at the macro then
+get a cycle of their own and stay out of the loop.
+
+======  ==========================================================================  ====================
+Cycle   Work                                                                        Registered at end
+======  ==========================================================================  ====================
+C0      Request register to the bank's arbiter, round-robin grant with priority,    address register,
+        grant back to the lane, FIFO pop and next request                           next request
+C1      Address register across the tile, through the MBIST mux, to the bank's      address in the macro
+        address and chip-enable pins
+C2      SRAM read (218 ps), to the bank read register                               bank read register
+C3      16:1 data crossbar to the lane                                              lane data register
+C4      Add or subtract into the four accumulators                                  accumulators
+======  ==========================================================================  ====================
+
+A gathered activation therefore reaches its accumulator 5 cycles after its request, which is exactly
+the limit of 5. No stage can be added to this path, and a change that needs one needs a new review.
+
+The tightest stage outside the loop is C1. The farthest bank pins lie within about 150 um (Manhattan)
+of the address registers at the centre, and the budget is 1,067 ps less 32 ps of uncertainty and 50 ps of macro
+setup, so 985 ps for the wire, its repeaters and the MBIST mux.
+
+Throughput
+----------
+
+A fill waits for the slowest of the 64 lanes, so the figure that counts is each tile's retired entries
+from the end of one fill to the start of the next, and the lowest tile is reported. Lanes with uneven
+list counts leave whole tiles idle at the end of a group. The sustained workload therefore gives every
+lane the same number of lists, and the entries-left priority bit keeps the lanes of a tile level within
+a group.
+
+The figures below come from the cycle model (``python3 model/throughput.py``): 16 banks, random
+indices at 20% weight density, held requests and the priority bit. The model counts arbitration only.
+FIFO refill, drain back-pressure, header entries and the start and done round trip come out of the
+margin, and the sustained-workload run of the top-level testbench measures them.
+
+.. Filled from the output of python3 model/throughput.py.
+
+=====  ===========================  ===================================  ==================
+Lanes  Entries per lane per cycle   Lowest tile between fills (entries   Margin over 5.6
+                                    per cycle)
+=====  ===========================  ===================================  ==================
+6      not yet filled               not yet filled                       not yet filled
+8      not yet filled               not yet filled                       not yet filled
+=====  ===========================  ===================================  ==================
+
+The testbench prints ``FIGURE tile_entries_per_cycle`` (lowest tile) and
+``FIGURE lane_entries_per_cycle`` (that figure over the lane count), held at 5.6 and 0.7.
+
+Clocks and crossings
+--------------------
+
+===========  ===========  ===========  ==============================================
+Clock        Function     Shift        Drives
+===========  ===========  ===========  ==============================================
+``clk``      1.0667 ns    10 ns        datapath, control registers, MBIST controller
+``reg_clk``  4 ns         10 ns        register-port slave
+``tck``      20 ns        held         TAP controller and its data registers
+===========  ===========  ===========  ==============================================
+
+The three clocks are mutually asynchronous. Setup uncertainty is 32 ps and hold 8 ps in every mode.
+The timing modes are ``func``, ``shift``, ``capture`` and ``mbist`` at both levels. Every crossing goes
+through ``npu_sync`` (two flops) or the register-port toggle handshake. The MBIST fail flags are
+static once ``done`` is set, so ``tck`` reads them qualified by the synchronized done flag.
+
+Resets
+------
+
+- ``rst_n``, ``reg_rst_n`` and ``trst_n`` are asynchronous at the pins. ASAP7 scan flops have no
+  asynchronous reset, so functional flops use a synchronous reset.
+- The ``clk`` and ``reg_clk`` resets pass through ``npu_reset_sync``, which asserts at once and
+  releases on the second edge. Its flops stay out of the chains.
+- ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are gated by the synchronizer outputs, so they
+  fall with the reset behind them.
+- Tiles get a pipelined synchronous reset from the top. The input holds ``s_axis_tready`` low for 16
+  core cycles after release, which covers that pipeline to the farthest tile.
+- The register-port handshake is held in reset on both sides while either reset is asserted, each
+  reset being synchronized into the other domain.
+- The TAP controller and instruction register use asynchronous-reset flops on ``trst_n``, so the TAP
+  resets with ``tck`` stopped.
+
+Test
+----
+
+Scan
+~~~~
+
+- Full scan on every ``clk`` and ``reg_clk`` flop, except the reset synchronizers. The TAP controller
+  and instruction register stay out because they set up the test.
+- Eight chains per tile and eight top segments. Chip chain ``i`` runs from ``scan_in[i]`` through top
+  segment ``i``, then chain ``i`` of tiles 0 to 7, to ``scan_out[i]``.
+- Each chain is within 5% of its level's mean length and stitched in placement order. Scan nets must
+  stay within 6% of routed signal wirelength.
+- A lockup latch sits at every crossing between levels (top to tile 0, tile to tile, tile 7 to the
+  output) and between ``clk`` and ``reg_clk``.
+- Shift runs at 100 MHz on ``clk`` and ``reg_clk`` together, and capture at speed.
+
+MBIST
+~~~~~
+
+March C- has 10 operations a word: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
+up (r0). Over 256 words that is 2,560 command cycles, and with the pipeline to the tiles and the
+compare the run stays under 2,700 core cycles. All 160 macros run together, so the limit of 20,000
+cycles leaves a factor of seven. A run leaves every lane unloaded.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is drawn with its spine edge on the west. Its area is set by the macros, the cells and the
+utilization of 52%, macros included, at an aspect of 1:1.5 (width to height).
+
+================================  =================  ====================================
+Item                              Value              Derivation
+================================  =================  ====================================
+Macros                            11,236 um2         table above
+Cells                             3,750 um2          25,000 cells at about 0.15 um2
+Macros and cells                  14,986 um2
+Outline area at 52%               28,819 um2         14,986 / 0.52
+Width                             139 um             sqrt(28,819 / 1.5) = 138.6
+Height                            208 um             1.5 x 138.6 = 207.9
+Outline                           139 x 208 um       28,912 um2, 51.8% utilized
+Area left for cells               17,676 um2         cell density about 21%
+================================  =================  ====================================
+
+The low cell density is deliberate. The crossbar and the address wires need the room, and most cells
+sit in the centre between the bank rows.
+
+Macro placement, from west to east:
+
+- Port band, 10 um wide, holding the port registers and every tile pin.
+- West bank column, four banks in MY with pins facing the lanes.
+- Centre, with four banks in the north row and four in the south row as two facing pairs each, sharing
+  a pin channel. The lanes, arbiters and crossbars lie between the two rows.
+- East bank column, four banks in R0 with pins facing the lanes.
+- The four weight buffers as two facing columns of two along the east edge, sharing a pin channel.
+
+Each column of four banks is 168 um high and each column of two weight buffers 168 um, inside the
+208 um height. The two weight-buffer columns and their channel take 16.72 + 7.56 + 16.72 = 41 um.
+
+Tile pins are all on the west edge, the clock pin at mid-height, and power pins are on M6 over the
+area. The west edge is vertical, so pins go on the horizontal layers M4 and M6, one pin every second
+track.
+
+========================  ==================================================================  =====
+Group                     Ports                                                               Pins
+========================  ==================================================================  =====
+Clock and reset           ``clk``, ``rst_n``                                                  2
+Broadcast                 ``in_valid``, ``in_act``, ``in_weight``, ``in_first``,              525
+                          ``in_last``, ``in_index[7:0]``, ``in_data[511:0]``
+Drain                     ``drain_valid``, ``drain_data[108:0]``, ``drain_credit``            111
+Counters                  ``retire_count[3:0]``, ``lane_error``                               5
+MBIST                     ``mbist_mode``, ``mbist_write``, ``mbist_read``,                    33
+                          ``mbist_addr[7:0]``, ``mbist_data``, ``mbist_clear``,
+                          ``mbist_fail[19:0]``
+Scan                      ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                    17
+Total, west edge                                                                              693
+North, south, east                                                                            0
+========================  ==================================================================  =====
+
+=====  ===========  ===================  ===============  ==============
+Layer  Pitch (nm)   Tracks on 208 um     Pin slots (1:2)  Edge per pin
+=====  ===========  ===================  ===============  ==============
+M4     48           4,333                2,166            96 nm
+M6     64           3,250                1,625            128 nm
+Total                                    3,791
+=====  ===========  ===================  ===============  ==============
+
+The 693 pins take 18% of the slots. Spread over both layers they need about 38 um of edge, so they can
+be grouped opposite the spine taps without crowding.
+
+Top
+~~~
+
+Tiles stand in two columns of four either side of a vertical spine, the left column mirrored (MY) so
+that every tile's spine edge faces the spine. The south band under the tiles holds the stream input,
+requantization, output FIFO, control registers, TAP and MBIST controller.
+
+========================  ======================  ==========================================
+Item                      Value (um)              Derivation
+========================  ======================  ==========================================
+Width                     330                     6 + 139 + 40 + 139 + 6
+Height                    910                     42 + 4 x 208 + 3 x 10 + 6
+South band                330 x 42                y 0 to 42
+Tile rows                 y 42, 260, 478, 696     channels of 10 um between rows
+Spine                     40 x 862                x 145 to 185
+Outline area              300,300 um2
+Tiles                     231,296 um2             77% of the outline
+========================  ======================  ==========================================
+
+The top's own cells, 15,000 at about 0.15 um2, need about 2,250 um2, which sits in the spine, the
+channels and the south band at low density. The top outline is set by the tiles and the spine tracks,
+and its utilization with the tiles counted as macros is 78%.
+
+Top pins are counted from the port table of the interface specification.
+
+================================  ================================================  =====  =======
+Group                             Ports                                             Pins   Edge
+================================  ================================================  =====  =======
+Stream in                         ``s_axis_*``                                      519    south
+Stream out                        ``m_axis_*``                                      131    south
+Core clock                        ``clk``                                           1      west, mid-height
+Core reset                        ``rst_n``                                         1      west, south band
+Register port                     ``reg_*``                                         81     west, south band
+TAP                               ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``    5      west, south band
+Test                              ``scan_en``, ``test_mode``, ``scan_in[7:0]``,     18     west, south band
+                                  ``scan_out[7:0]``
+Total                                                                               756
+================================  ================================================  =====  =======
+
+The south edge is horizontal, so its pins go on the vertical layers M5 and M7. On the west edge they go
+on M4 and M6 within the 42 um of the south band, except ``clk``.
+
+======  ======  ===========  ===================  ===============  ======  ========
+Edge    Layer   Pitch (nm)   Tracks               Pin slots (1:2)  Pins    Used
+======  ======  ===========  ===================  ===============  ======  ========
+South   M5      48           6,875 on 330 um      3,437
+South   M7      64           5,156 on 330 um      2,578
+South   both                                      6,015            650     11%
+West    M4      48           875 on 42 um         437
+West    M6      64           656 on 42 um         328
+West    both                                      765              105     14%
+======  ======  ===========  ===================  ===============  ======  ========
+
+The 650 stream pins need about 36 um of edge on M5 and M7 together, so they are placed under the
+spine, next to the input register and the output FIFO.
+
+Spine tracks
+~~~~~~~~~~~~
+
+The south end of the spine carries the most wires.
+
+================================================  =======
+Signals at the south end of the spine             Wires
+================================================  =======
+Broadcast: data, index, valid, act, first, last   524
+Weight-load select, one per tile                  8
+Merged drain bus: data, tile, valid, ready        114
+Retire counts and lane errors of eight tiles      40
+MBIST command                                     13
+MBIST fail flags                                  160
+Scan chains up and back, ``scan_en``, reset       18
+Total                                             877
+================================================  =======
+
+=====  ===========  ==================
+Layer  Pitch (nm)   Tracks on 40 um
+=====  ===========  ==================
+M3     36           1,111
+M5     48           833
+M7     64           625
+Total               2,569
+=====  ===========  ==================
+
+The 877 wires use 34% of the vertical tracks. With half of M7 given to power straps and the clock
+trunk, 2,256 tracks remain and the use is 39%. Eight separate drain buses would have added about 770
+wires and pushed the use to 73%, which is why the drain is merged row by row. The top global route with
+tile abstracts checks this figure.
+
+Clock tree
+----------
+
+The insertion limit is 595 ps from the ``clk`` pin to any flop and 350 ps inside a tile from its clock
+pin, with 100 ps of skew.
+
+==================================  ==========  ==========
+Segment                             Plan (ps)   Limit (ps)
+==================================  ==========  ==========
+``clk`` pin to each tile clock pin  200
+Tile clock pin to flop              320         350
+Total                               520
+Spare                               75
+Root to flop                        595         595
+==================================  ==========  ==========
+
+- ``clk`` enters on the west edge at y = 473 um, in the channel between rows 1 and 2, and runs 165 um
+  east to the middle of the spine. A trunk on M7 at double width and spacing runs up and down the
+  spine, tapped at each row, with the nearer taps delayed to match.
+- The farthest tile clock pin (mid-height of row 0 or row 3) is then 165 + 327 + 20 = 512 um from the
+  pin, against 826 um from the foot of the spine. A repeater model gave 244 to 280 ps for 826 um with
+  RVT buffers, so 512 um costs about 150 to 175 ps, inside the 200 ps share.
+- Clock buffers are LVT at both levels, named in the flow.
+- The top's own registers are tapped so that they arrive with the tiles' registers, because every path
+  between the levels is register to register.
+- SRAM clock pins join the register tree.
+
+Power
+-----
+
+- Tile: M1 and M2 rails, M5 and M6 straps, power pins on M6.
+- Top: M7 straps joining the tile pins, wide and dense M8 and M9 mesh, bumps on a 50 um grid with VDD and
+  VSS alternating in a checkerboard, so each rail's bumps are about 71 um apart. A bump is modelled as
+  points on the M9 straps under its pad.
+- SLVT at most 35% of cells.
+
+Static drop scales with current, so the limit of 3% per rail at 1.25 times workload power is
+3 / 1.25 = 2.4% at workload power, the power at which sign-off measures it. The levels' drops add, so
+the 2.4% is shared out.
+
+=======  ==============  ============================
+Level    Drop at         Fed from
+         workload power
+=======  ==============  ============================
+Tile     0.4%            its own M6 pins
+Top      2.0%            bumps, down to the tile pins
+Total    2.4%
+=======  ==============  ============================
+
+The SRAMs alone draw 16 x 1.5 + 4 x 3.5 = 38 mW a tile at full rate, 1.31 W/mm2 over the 28,912 um2
+tile. With the logic we expect 1.7 to 2.1 W/mm2, about 50 to 60 mW a tile. The block holds about 108
+bump sites, so about 54 per rail.
+
+Decisions on ordering, resets and test
+--------------------------------------
+
+The interface specification closes six cases that the second review of the plan found. The rules
+are as follows.
+
+- Every start of a tile, that is every fill, is answered by exactly one done token on the tile's drain,
+  sent after the tile's last result for the group, even when no lane is loaded. Only that token
+  clears the tile's busy flag, so a tile with nothing to do cannot hold off later fills.
+- A busy flag clears only when every result of its tile has passed the drain merge stages into the
+  requantization pipeline, and the next fill waits for all flags. The end-of-group beat is sent after
+  the last result of its group, so it comes before every result of the next group.
+- ``rst_n`` abandons open packets on both streams. The source of the input stream and the sink of the
+  output stream share that reset, and both restart at beat 0 of a new packet.
+- An MBIST start is refused while a packet is open or beats are in the input buffer or the broadcast
+  pipeline, as well as while a busy flag is set. ``s_axis_tready`` is held low for the whole run.
+- Every register access is safe to repeat, and a request that is still high after either reset is
+  treated as a new access. A requester that holds its request through a reset sees the same result
+  as one that starts again.
+- The test enable of every clock gate is ``scan_en``, so the gates are open in shift and their
+  functional enables are exercised and tested in capture. ``test_mode`` only holds the reset
+  synchronizers inactive.
+
+Sign-off levels
+---------------
+
+===========================  ===================  ===================
+Item                         Tile                 Top
+===========================  ===================  ===================
+Configuration                ``npu_tile``         ``npu_top``
+Signal layers                M1 to M6             M1 to M7
+Supply layers                M1 to M6             M1 to M9
+Cells, estimate and ceiling  25,000 and 50,000    15,000 and 30,000
+Static drop at workload      0.4%                 2.0%
+===========================  ===================  ===================
