@@ -342,9 +342,9 @@ The south end of the spine carries the most wires.
 ================================================  =======
 Signals at the south end of the spine             Wires
 ================================================  =======
-Broadcast: data, index, valid, act, first, last   524
+Broadcast data, index, valid, act, first, last    524
 Weight-load select, one per tile                  8
-Merged drain bus: data, tile, valid, ready        114
+Merged drain bus with tile number, valid, ready    114
 Retire counts and lane errors of eight tiles      40
 MBIST command                                     13
 MBIST fail flags                                  160
@@ -396,10 +396,10 @@ Root to flop                        595         595
 Power
 -----
 
-- Tile: M1 and M2 rails, M5 and M6 straps, power pins on M6.
-- Top: M7 straps joining the tile pins, wide and dense M8 and M9 mesh, bumps on a 50 um grid with VDD and
-  VSS alternating in a checkerboard, so each rail's bumps are about 71 um apart. A bump is modelled as
-  points on the M9 straps under its pad.
+- The tile has M1 and M2 rails, M5 and M6 straps and its power pins on M6.
+- The top has M7 straps joining the tile pins and a wide, dense M8 and M9 mesh. Bumps sit on a 50 um
+  grid with VDD and VSS alternating in a checkerboard, so each rail's bumps are about 71 um apart. A
+  bump is modelled as points on the M9 straps under its pad.
 - SLVT at most 35% of cells.
 
 Static drop scales with current, so the limit of 3% per rail at 1.25 times workload power is
