@@ -136,20 +136,29 @@ list counts leave whole tiles idle at the end of a group. The sustained workload
 lane the same number of lists, and the entries-left priority bit keeps the lanes of a tile level within
 a group.
 
-The figures below come from the cycle model (``python3 model/throughput.py``): 16 banks, random
-indices at 20% weight density, held requests and the priority bit. The model counts arbitration only.
-FIFO refill, drain back-pressure, header entries and the start and done round trip come out of the
-margin, and the sustained-workload run of the top-level testbench measures them.
+The figures below come from the cycle model (``python3 model/throughput.py``, seed 1). It runs 8 tiles
+over 30 fills with 896 inputs at 20% weight density and random indices. It models held requests, the
+round-robin arbiters with the priority bit, the 16-entry FIFOs refilled a word at a time from the shared
+weight buffers, header and scale entries, and a drain of one result a cycle. The start and done round
+trip is taken as 10 cycles until the RTL is measured, and back-pressure from the output stream is left
+out. The target is 0.7 entries per lane per cycle, so 5.6 for a tile of 8 lanes and 4.2 for 6.
 
-.. Filled from the output of python3 model/throughput.py.
+.. Figures from python3 model/throughput.py, seed 1.
 
-=====  ===========================  ===================================  ==================
-Lanes  Entries per lane per cycle   Lowest tile between fills (entries   Margin over 5.6
-                                    per cycle)
-=====  ===========================  ===================================  ==================
-6      not yet filled               not yet filled                       not yet filled
-8      not yet filled               not yet filled                       not yet filled
-=====  ===========================  ===================================  ==================
+=====  ============  ========  ==========  ===========  ===========  ======  ======
+Lanes  Lists a lane  Priority  Per lane    Mean tile    Lowest tile  Target  Margin
+=====  ============  ========  ==========  ===========  ===========  ======  ======
+8      4             on        0.767       6.13         6.03         5.6     +7.7%
+8      4             off       0.742       5.94         5.69         5.6     +1.6%
+8      4 or 5        on        0.764       6.11         5.90         5.6     +5.4%
+8      4 or 5        off       0.698       5.58         5.21         5.6     -7.0%
+6      4             on        0.822       4.93         4.84         4.2     +15%
+=====  ============  ========  ==========  ===========  ===========  ======  ======
+
+The first row is the sustained workload. With uneven list counts and no priority bit, every one of the
+30 fills had a tile under the target, which is the case that set the equal list counts and the priority
+bit. At 10 lanes the model gives 0.715 a lane, too close to 0.7 to be of use. The margin of 7.7% at 8
+lanes must cover what the model leaves out, and the workload run of the top-level testbench measures it.
 
 The testbench prints ``FIGURE tile_entries_per_cycle`` (lowest tile) and
 ``FIGURE lane_entries_per_cycle`` (that figure over the lane count), held at 5.6 and 0.7.
