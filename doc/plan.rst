@@ -21,7 +21,7 @@ Tile
 ~~~~
 
 The tile has eight lanes (parameter ``LANES``, even, 6 to 8 accepted after trial synthesis). Weight
-buffers are shared by lane pairs, so the buffer count is ``LANES/2``.
+buffers each serve a pair of lanes, so the buffer count is ``LANES/2``.
 
 =====================  ========================================================================
 Unit                   Contents
@@ -138,7 +138,7 @@ a group.
 
 The figures below come from the cycle model (``python3 model/throughput.py``, seed 1). It runs 8 tiles
 over 30 fills with 896 inputs at 20% weight density and random indices. It models held requests, the
-round-robin arbiters with the priority bit, the 16-entry FIFOs refilled a word at a time from the shared
+round-robin arbiters with the priority bit, the 16-entry FIFOs refilled a word at a time from the paired
 weight buffers, header and scale entries, and a drain of one result a cycle. The start and done round
 trip is taken as 10 cycles until the RTL is measured, and back-pressure from the output stream is left
 out. The target is 0.7 entries per lane per cycle, so 5.6 for a tile of 8 lanes and 4.2 for 6.
@@ -413,7 +413,7 @@ Power
 
 Static drop scales with current, so the limit of 3% per rail at 1.25 times workload power is
 3 / 1.25 = 2.4% at workload power, the power at which sign-off measures it. The levels' drops add, so
-the 2.4% is shared out.
+the 2.4% is split between them.
 
 =======  ==============  ============================
 Level    Drop at         Fed from
