@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Landing checks: lock, design, bench and mutants at both levels, the tile through
+# global placement, the floorplan check, and signoff --early at both levels.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-4}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# signoff exits 0 on PASS, OPEN and PARTIAL, and 1 or 2 on FAIL and ERROR.
+mkdir -p build/ci
+
+for tool in signoff yosys openroad verilator iverilog klayout python3; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "missing tool: $tool"
+    failed=$((failed + 1))
+    failures+=("tool-$tool")
+  fi
+done
+
+# FUNCTION
+step top-function signoff run signoff/npu_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_npu_top
+step tile-function signoff run signoff/npu_tile.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_npu_tile
+step model python3 model/npu_model.py --self-test
+
+# LAYOUT
+step tile-place make ci-flow NUM_THREADS="$threads"
+step floorplan python3 scripts/check_floorplan.py --tile build/npu_tile/3_place.odb
+step tile-early make early-npu_tile NUM_THREADS="$threads"
+step top-early make early-npu_top NUM_THREADS="$threads"
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
