@@ -84,7 +84,7 @@ module tile_bank (
   always_ff @(posedge clk) begin
     if (reset || mbist_clear) begin
       mbist_fail <= 1'b0;
-    end else if (check[2] && read_data != {32{expected[2]}}) begin
+    end else if (check[2] && (expected[2] ? !(&read_data) : |read_data)) begin
       mbist_fail <= 1'b1;
     end
   end

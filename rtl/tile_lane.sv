@@ -94,15 +94,19 @@ module tile_lane (
   end
 
   // FIFO HEAD
-  logic [127:0] head_word;
-  logic [15:0]  head;
-  logic         head_ready;
-  logic         front_active;
-  logic         last_entry;
-  logic         last_list;
+  logic [15:0] head;
+  logic        head_ready;
+  logic        front_active;
+  logic        last_entry;
+  logic        last_list;
 
-  assign head_word    = slot_data[entry_number[3]];
-  assign head         = head_word[16 * entry_number[2:0] +: 16];
+  always_comb begin
+    head = 16'd0;
+    for (int position = 0; position < 16; position++) begin
+      head = head | (slot_data[position / 8][16 * (position % 8) +: 16] & {16{entry_number[3:0] == 4'(position)}});
+    end
+  end
+
   assign head_ready   = slot_valid[entry_number[3]];
   assign front_active = state != IDLE;
   assign last_entry   = entry_number == 10'd1023;
@@ -271,7 +275,15 @@ module tile_lane (
   end
 
   // DATA CROSSBAR
-  logic data_clock;
+  logic [31:0] crossbar;
+  logic        data_clock;
+
+  always_comb begin
+    crossbar = 32'd0;
+    for (int bank = 0; bank < 16; bank++) begin
+      crossbar = crossbar | (bank_data[32 * bank +: 32] & {32{stage_index[3] == 4'(bank)}});
+    end
+  end
 
   npu_clock_gate u_data_gate (
     .clk         (clk),
@@ -281,25 +293,23 @@ module tile_lane (
   );
 
   always_ff @(posedge data_clock) begin
-    lane_data <= bank_data[32 * stage_index[3] +: 32];
+    lane_data <= crossbar;
   end
 
   // ACCUMULATORS
+  // A subtraction adds the inverted operand with a carry in, so each token needs one adder.
   logic [19:0] sums_next [4];
+  logic        subtract;
   logic        accumulate_clock;
   logic        result_clock;
+
+  assign subtract = stage_sign[4] && !stage_null[4];
 
   always_comb begin
     for (int token = 0; token < 4; token++) begin
       logic [19:0] operand;
-      operand = 20'(signed'(lane_data[8 * token +: 8]));
-      if (stage_null[4]) begin
-        sums_next[token] = sums[token];
-      end else if (stage_sign[4]) begin
-        sums_next[token] = sums[token] - operand;
-      end else begin
-        sums_next[token] = sums[token] + operand;
-      end
+      operand = stage_null[4] ? 20'd0 : 20'(signed'(lane_data[8 * token +: 8]));
+      sums_next[token] = sums[token] + (subtract ? ~operand : operand) + 20'(subtract);
     end
   end
 

@@ -104,7 +104,7 @@ module tile_weight_buffer (
       mismatch <= 1'b0;
     end else begin
       check    <= mbist_mode && mbist_read;
-      mismatch <= check && read_data != {128{expected}};
+      mismatch <= check && (expected ? !(&read_data) : |read_data);
     end
   end
 
