@@ -1,0 +1,73 @@
+`timescale 1ns / 1ps
+// Self-checking top-level testbench of npu_top, one run per +test=NAME.
+module npu_top_tb;
+  import npu_tb_pkg::*;
+  import npu_top_bench_pkg::*;
+
+  npu_top_if bus ();
+  npu_top_bench bench;
+  real clk_period_ns = 1.0667;
+  real clk_half_ns;
+  logic [7:0] scan_out;
+
+  npu_top dut (
+    .clk           (bus.clk),
+    .rst_n         (bus.rst_n),
+    .s_axis_tvalid (bus.s_axis_tvalid),
+    .s_axis_tready (bus.s_axis_tready),
+    .s_axis_tdata  (bus.s_axis_tdata),
+    .s_axis_tdest  (bus.s_axis_tdest),
+    .s_axis_tlast  (bus.s_axis_tlast),
+    .m_axis_tvalid (bus.m_axis_tvalid),
+    .m_axis_tready (bus.m_axis_tready),
+    .m_axis_tdata  (bus.m_axis_tdata),
+    .m_axis_tlast  (bus.m_axis_tlast),
+    .reg_clk       (bus.reg_clk),
+    .reg_rst_n     (bus.reg_rst_n),
+    .reg_req       (bus.reg_req),
+    .reg_we        (bus.reg_we),
+    .reg_addr      (bus.reg_addr),
+    .reg_wdata     (bus.reg_wdata),
+    .reg_ack       (bus.reg_ack),
+    .reg_rdata     (bus.reg_rdata),
+    .tck           (bus.tck),
+    .trst_n        (bus.trst_n),
+    .tms           (bus.tms),
+    .tdi           (bus.tdi),
+    .tdo           (bus.tdo),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // CLOCKS
+  // The three clocks start at unrelated phases, and the half period of clk is rounded to the
+  // time precision so that the bench knows every edge.
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_half_ns = real'($rtoi(clk_period_ns * 500.0 + 0.5)) / 1000.0;
+    #(CLK_START_NS);
+    forever #(clk_half_ns) bus.clk = ~bus.clk;
+  end
+
+  initial begin
+    #(REG_CLK_START_NS);
+    forever #2.0 bus.reg_clk = ~bus.reg_clk;
+  end
+
+  initial begin
+    #(TCK_START_NS);
+    forever begin
+      #10.0;
+      if (bus.tck_running) bus.tck = ~bus.tck;
+    end
+  end
+
+  // RUN
+  initial begin
+    bench = new(bus);
+    bench.run();
+  end
+
+endmodule
