@@ -156,8 +156,7 @@ module npu_tile #(
   logic [LANES-1:0]        fetch_grant;
   logic [LANES-1:0]        fifo_write;
   logic [127:0]            buffer_data [BUFFERS];
-  logic [LANES-1:0]        lane_request;
-  logic [15:0]             lane_bank [LANES];
+  logic [15:0]             lane_request [LANES];
   logic [LANES*8-1:0]      lane_word;
   logic [LANES-1:0]        lane_grant;
   logic [9:0]              entries_left [LANES];
@@ -183,7 +182,6 @@ module npu_tile #(
       .fifo_write    (fifo_write[lane]),
       .fifo_data     (buffer_data[lane / 2]),
       .request       (lane_request[lane]),
-      .request_bank  (lane_bank[lane]),
       .request_word  (lane_word[8 * lane +: 8]),
       .grant         (lane_grant[lane]),
       .entries_left  (entries_left[lane]),
@@ -233,7 +231,7 @@ module npu_tile #(
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        bank_request[bank][lane] = lane_request[lane] && lane_bank[lane][bank];
+        bank_request[bank][lane] = lane_request[lane][bank];
       end
     end
   end

@@ -15,16 +15,27 @@ module tile_arbiter #(
   logic [LANES-1:0] after_last;         // lanes after the last one granted
 
   // GRANT
-  logic [LANES-1:0] favoured;
-  logic [LANES-1:0] candidates;
-  logic [LANES-1:0] upper;
-  logic [LANES-1:0] pick;
+  function automatic logic [LANES-1:0] first_after(input logic [LANES-1:0] lanes, input logic [LANES-1:0] mask);
+    logic [LANES-1:0] upper;
+    logic [LANES-1:0] pick;
+    upper = lanes & mask;
+    pick  = upper != '0 ? upper : lanes;
+    return pick & (~pick + LANES'(1));
+  endfunction
 
-  assign favoured   = request & high_priority;
-  assign candidates = favoured != '0 ? favoured : request;
-  assign upper      = candidates & after_last;
-  assign pick       = upper != '0 ? upper : candidates;
-  assign grant      = pick & (~pick + LANES'(1));
+  // Both searches run side by side and the priority class only picks between them at the end,
+  // which keeps the arbiter short inside the one-cycle request loop.
+  logic [LANES-1:0] favoured;
+  logic [LANES-1:0] favoured_grant;
+  logic [LANES-1:0] plain_grant;
+
+  assign favoured = request & high_priority;
+  assign grant    = favoured != '0 ? favoured_grant : plain_grant;
+
+  always_comb begin
+    favoured_grant = first_after(favoured, after_last);
+    plain_grant    = first_after(request, after_last);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

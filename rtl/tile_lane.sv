@@ -12,8 +12,7 @@ module tile_lane (
   input  logic         fifo_write,
   input  logic [127:0] fifo_data,
 
-  output logic         request,
-  output logic [15:0]  request_bank,      // one-hot
+  output logic [15:0]  request,           // one line per bank
   output logic [7:0]   request_word,
   input  logic         grant,
   output logic [9:0]   entries_left,
@@ -53,6 +52,7 @@ module tile_lane (
 
   // REQUEST REGISTER
   logic         request_valid;
+  logic [15:0]  request_bank;             // one-hot, zero for a null entry or no entry
   logic         request_null;
   logic         request_sign;
   logic         request_eol;
@@ -122,7 +122,7 @@ module tile_lane (
   logic word_done;
 
   assign slot_blocked = request_eol && result_owed;
-  assign request      = request_valid && !request_null && !slot_blocked;
+  assign request      = slot_blocked ? 16'd0 : request_bank;
   assign hold         = request_valid && (request_null ? slot_blocked : !grant);
   assign leave        = request_valid && !hold;
   assign pop          = !hold && head_ready && front_active;
@@ -132,8 +132,10 @@ module tile_lane (
   always_ff @(posedge clk) begin
     if (reset || start) begin
       request_valid <= 1'b0;
+      request_bank  <= 16'd0;
     end else if (!hold) begin
       request_valid <= pop && state == ENTRY;
+      request_bank  <= head_ready && state == ENTRY && !head[14] ? 16'd1 << head[3:0] : 16'd0;
     end
   end
 
@@ -144,7 +146,6 @@ module tile_lane (
       request_eol   <= head[13];
       request_index <= head[3:0];
       request_word  <= head[11:4];
-      request_bank  <= head[14] ? 16'd0 : 16'd1 << head[3:0];
     end
   end
 
@@ -167,8 +168,7 @@ module tile_lane (
         COUNT:   state <= TOTAL;
         TOTAL:   state <= list_count == 10'd0 ? IDLE : SCALE;
         SCALE:   state <= ENTRY;
-        ENTRY:   state <= !head[13] ? ENTRY : last_list ? IDLE : SCALE;
-        default: state <= IDLE;
+        default: state <= !head[13] ? ENTRY : last_list ? IDLE : SCALE;
       endcase
     end
   end
