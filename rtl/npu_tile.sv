@@ -63,14 +63,14 @@ module npu_tile #(
     if (reset) begin
       fill_valid      <= 1'b0;
       credit_return   <= 1'b0;
-      bist_mode <= 1'b0;
+      bist_mode       <= 1'b0;
       bist_write      <= 1'b0;
       bist_read       <= 1'b0;
       bist_clear      <= 1'b0;
     end else begin
       fill_valid      <= in_valid;
       credit_return   <= drain_credit;
-      bist_mode <= mbist_mode;
+      bist_mode       <= mbist_mode;
       bist_write      <= mbist_write;
       bist_read       <= mbist_read;
       bist_clear      <= mbist_clear;

@@ -77,14 +77,14 @@ module tile_lane (
   logic [1:0] slot_clock;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic [127:0] storage;
+
     npu_clock_gate u_gate (
       .clk         (clk),
       .enable      (fifo_write && write_slot == slot),
       .test_enable (scan_en),
       .gated_clk   (slot_clock[slot])
     );
-
-    logic [127:0] storage;
 
     always_ff @(posedge slot_clock[slot]) begin
       storage <= fifo_data;
