@@ -143,7 +143,7 @@ module npu_tile #(
   end
 
   // Writes come only between the done token and the next start.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset) begin
       assert (!(group_active && (act_write || weight_write)));
       assert (!(group_active && bist_mode && bist_write));

@@ -81,7 +81,7 @@ module tile_lane (
 
     npu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (fifo_write && write_slot == slot),
+      .enable      (fifo_write && write_slot == 1'(slot)),
       .test_enable (scan_en),
       .gated_clk   (slot_clock[slot])
     );
@@ -159,16 +159,32 @@ module tile_lane (
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-    end else if (start) begin
-      state <= loaded ? COUNT : IDLE;
-    end else if (region_stop) begin
+    end else if (start && loaded) begin
+      state <= COUNT;
+    end else if (start || region_stop) begin
       state <= IDLE;
     end else if (pop) begin
       case (state)
-        COUNT:   state <= TOTAL;
-        TOTAL:   state <= list_count == 10'd0 ? IDLE : SCALE;
-        SCALE:   state <= ENTRY;
-        default: state <= !head[13] ? ENTRY : last_list ? IDLE : SCALE;
+        COUNT: begin
+          state <= TOTAL;
+        end
+        TOTAL: begin
+          if (list_count == 10'd0) begin
+            state <= IDLE;
+          end else begin
+            state <= SCALE;
+          end
+        end
+        SCALE: begin
+          state <= ENTRY;
+        end
+        default: begin
+          if (head[13] && last_list) begin
+            state <= IDLE;
+          end else if (head[13]) begin
+            state <= SCALE;
+          end
+        end
       endcase
     end
   end
