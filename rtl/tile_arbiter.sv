@@ -14,7 +14,6 @@ module tile_arbiter #(
 
   logic [LANES-1:0] after_last;         // lanes after the last one granted
 
-  // GRANT
   function automatic logic [LANES-1:0] first_after(input logic [LANES-1:0] lanes, input logic [LANES-1:0] mask);
     logic [LANES-1:0] upper;
     logic [LANES-1:0] pick;
@@ -23,6 +22,7 @@ module tile_arbiter #(
     return pick & (~pick + LANES'(1));
   endfunction
 
+  // GRANT
   // Both searches run side by side and the priority class only picks between them at the end,
   // which keeps the arbiter short inside the one-cycle request loop.
   logic [LANES-1:0] favoured;
