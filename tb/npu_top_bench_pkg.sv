@@ -7,6 +7,16 @@ package npu_top_bench_pkg;
 
     // FAILURE AND WATCHDOG
     virtual npu_top_if vif;
+
+    // Outputs, copied in by the testbench module whenever they change. A design path from an
+    // input to an output would not settle in Verilator if the outputs were interface signals.
+    logic s_axis_tready;
+    logic m_axis_tvalid;
+    logic [127:0] m_axis_tdata;
+    logic m_axis_tlast;
+    logic reg_ack;
+    logic [31:0] reg_rdata;
+    logic tdo;
     string test_name = "workload";
     real clk_period_ns = 1.0667;
     real clk_half_ns = 0.533;
@@ -179,26 +189,26 @@ package npu_top_bench_pkg;
         end
 
         // Handshakes in reset
-        if (!vif.rst_n && vif.s_axis_tready !== 1'b0) fail("s_axis_tready high at a core edge while rst_n is low");
-        if (!vif.rst_n && vif.m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high at a core edge while rst_n is low");
-        if (vif.rst_n && edges_since_release <= 16 && vif.s_axis_tready === 1'b1)
+        if (!vif.rst_n && s_axis_tready !== 1'b0) fail("s_axis_tready high at a core edge while rst_n is low");
+        if (!vif.rst_n && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high at a core edge while rst_n is low");
+        if (vif.rst_n && edges_since_release <= 16 && s_axis_tready === 1'b1)
           fail($sformatf("s_axis_tready high %0d core edges after rst_n was released", edges_since_release));
 
         // Output beats held until taken
         if (output_waiting && vif.rst_n && !reset_between_edges)
-          if (vif.m_axis_tvalid !== 1'b1 || vif.m_axis_tdata !== waiting_data || vif.m_axis_tlast !== waiting_last)
+          if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== waiting_data || m_axis_tlast !== waiting_last)
             fail($sformatf("m_axis beat %h withdrawn or changed before m_axis_tready took it", waiting_data));
-        output_waiting = vif.rst_n && vif.m_axis_tvalid === 1'b1 && vif.m_axis_tready === 1'b0;
-        waiting_data = vif.m_axis_tdata;
-        waiting_last = vif.m_axis_tlast;
+        output_waiting = vif.rst_n && m_axis_tvalid === 1'b1 && vif.m_axis_tready === 1'b0;
+        waiting_data = m_axis_tdata;
+        waiting_last = m_axis_tlast;
         reset_between_edges = 1'b0;
 
-        if (vif.s_axis_tvalid && vif.s_axis_tready === 1'b1) accept_input();
-        if (vif.m_axis_tvalid === 1'b1 && vif.m_axis_tready) check_output(vif.m_axis_tdata, vif.m_axis_tlast);
+        if (vif.s_axis_tvalid && s_axis_tready === 1'b1) accept_input();
+        if (m_axis_tvalid === 1'b1 && vif.m_axis_tready) check_output(m_axis_tdata, m_axis_tlast);
 
         // Consecutive low cycles of s_axis_tready from an accepted MBIST start
         if (mbist_measuring) begin
-          if (vif.s_axis_tready === 1'b0)
+          if (s_axis_tready === 1'b0)
             mbist_low_cycles++;
           else
             mbist_measuring = 1'b0;
@@ -228,10 +238,10 @@ package npu_top_bench_pkg;
       forever begin
         @(posedge vif.reg_clk);
         in_reset = !vif.rst_n || !vif.reg_rst_n;
-        if (vif.reg_ack === 1'b1 && in_reset && (reg_reset_before || !reg_ack_before))
+        if (reg_ack === 1'b1 && in_reset && (reg_reset_before || !reg_ack_before))
           fail("reg_ack high at a reg_clk edge while a reset is asserted");
-        if (vif.reg_ack === 1'b1 && !reg_ack_before && vif.reg_req !== 1'b1) fail("reg_ack rose with no request");
-        reg_ack_before = (vif.reg_ack === 1'b1);
+        if (reg_ack === 1'b1 && !reg_ack_before && vif.reg_req !== 1'b1) fail("reg_ack rose with no request");
+        reg_ack_before = (reg_ack === 1'b1);
         reg_reset_before = in_reset;
       end
     endtask
@@ -260,8 +270,8 @@ package npu_top_bench_pkg;
         @(posedge vif.reg_clk);
         waited++;
         if (waited > limit) fail($sformatf("no reg_ack within %0d reg_clk cycles, address %h", limit, vif.reg_addr));
-      end while (vif.reg_ack !== 1'b1);
-      data = vif.reg_rdata;
+      end while (reg_ack !== 1'b1);
+      data = reg_rdata;
     endtask
 
     task reg_lower();
@@ -273,7 +283,7 @@ package npu_top_bench_pkg;
         @(posedge vif.reg_clk);
         waited++;
         if (waited > 100) fail("reg_ack still high 100 reg_clk cycles after reg_req fell");
-      end while (vif.reg_ack !== 1'b0);
+      end while (reg_ack !== 1'b0);
     endtask
 
     task reg_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
@@ -342,9 +352,9 @@ package npu_top_bench_pkg;
       vif.tms = mode;
       vif.tdi = data;
       @(posedge vif.tck);
-      out = vif.tdo;
-      if (vif.tdo === 1'bx || vif.tdo === 1'bz) fail("tdo unknown");
-      if (!tdo_unchecked && tap_state != SHIFT_DR && tap_state != SHIFT_IR && vif.tdo !== 1'b0)
+      out = tdo;
+      if (tdo === 1'bx || tdo === 1'bz) fail("tdo unknown");
+      if (!tdo_unchecked && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
         fail($sformatf("tdo high in TAP state %s", tap_state.name()));
       tdo_unchecked = 1'b0;
       tap_state = tap_next(tap_state, mode);
@@ -425,7 +435,7 @@ package npu_top_bench_pkg;
       if (stop_clock) begin
         vif.tck_running = 1'b1;
         @(posedge vif.tck);
-        out = vif.tdo;
+        out = tdo;
         tap_state = tap_next(tap_state, 1'b0);
       end else begin
         tap_step(1'b0, 1'b0, out);
@@ -613,7 +623,7 @@ package npu_top_bench_pkg;
     task wait_stream_ready();
       int waited;
       waited = 0;
-      while (edges_since_release < 1 || vif.s_axis_tready !== 1'b1) begin
+      while (edges_since_release < 1 || s_axis_tready !== 1'b1) begin
         @(posedge vif.clk);
         if (vif.rst_n) waited++;
         if (waited > 24) fail("s_axis_tready not high 24 core edges after rst_n was released");
@@ -711,8 +721,8 @@ package npu_top_bench_pkg;
       for (int t = 0; t < TILES; t++) begin
         real figure;
         figure = busy[t] == 0 ? 0.0 : real'(retired[t]) / real'(busy[t]);
-        $display("FIGURE tile%0d_entries_per_cycle %0.3f", t, figure);
-        $display("tile %0d: %0d entries retired in %0d busy cycles", t, retired[t], busy[t]);
+        $display("tile %0d: %0d entries retired in %0d busy cycles, %0.3f entries per cycle", t, retired[t], busy[t],
+                 figure);
         if (figure < lowest) lowest = figure;
       end
       $display("FIGURE tile_entries_per_cycle %0.3f", lowest);
@@ -919,7 +929,7 @@ package npu_top_bench_pkg;
       reg_raise(1'b0, REG_ID, 32'h0);
       reg_wait_ack(value, 400);
       repeat (3) @(posedge vif.reg_clk);
-      if (vif.reg_ack !== 1'b1) fail("reg_ack fell while reg_req was held high");
+      if (reg_ack !== 1'b1) fail("reg_ack fell while reg_req was held high");
       #1.1;
       set_reg_rst_n(1'b0);
       #17.0;
@@ -1256,7 +1266,7 @@ package npu_top_bench_pkg;
       mbist_start();
       start_time = $realtime;
       waited = 0;
-      while (vif.s_axis_tready === 1'b1) begin
+      while (s_axis_tready === 1'b1) begin
         @(posedge vif.clk);
         waited++;
         if (waited > 400) fail("s_axis_tready still high 400 cycles after an MBIST start on an idle block");
@@ -1301,7 +1311,7 @@ package npu_top_bench_pkg;
       // rst_n abandons a run
       mbist_start();
       waited = 0;
-      while (vif.s_axis_tready === 1'b1) begin
+      while (s_axis_tready === 1'b1) begin
         @(posedge vif.clk);
         waited++;
         if (waited > 400) fail("second MBIST run not accepted");

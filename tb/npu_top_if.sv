@@ -1,5 +1,5 @@
 `timescale 1ns / 1ps
-// Ports of npu_top as the testbench drives and samples them.
+// Clocks, resets and inputs of npu_top as the testbench drives them.
 interface npu_top_if;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -10,23 +10,16 @@ interface npu_top_if;
   logic trst_n = 1'b0;
 
   logic s_axis_tvalid = 1'b0;
-  logic s_axis_tready;
   logic [511:0] s_axis_tdata = '0;
   logic [3:0] s_axis_tdest = '0;
   logic s_axis_tlast = 1'b0;
-  logic m_axis_tvalid;
   logic m_axis_tready = 1'b0;
-  logic [127:0] m_axis_tdata;
-  logic m_axis_tlast;
 
   logic reg_req = 1'b0;
   logic reg_we = 1'b0;
   logic [11:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
-  logic reg_ack;
-  logic [31:0] reg_rdata;
 
   logic tms = 1'b1;
   logic tdi = 1'b0;
-  logic tdo;
 endinterface

@@ -8,33 +8,40 @@ module npu_top_tb;
   npu_top_bench bench;
   real clk_period_ns = 1.0667;
   real clk_half_ns;
+  logic s_axis_tready;
+  logic m_axis_tvalid;
+  logic [127:0] m_axis_tdata;
+  logic m_axis_tlast;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic tdo;
   logic [7:0] scan_out;
 
   npu_top dut (
     .clk           (bus.clk),
     .rst_n         (bus.rst_n),
     .s_axis_tvalid (bus.s_axis_tvalid),
-    .s_axis_tready (bus.s_axis_tready),
+    .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (bus.s_axis_tdata),
     .s_axis_tdest  (bus.s_axis_tdest),
     .s_axis_tlast  (bus.s_axis_tlast),
-    .m_axis_tvalid (bus.m_axis_tvalid),
+    .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (bus.m_axis_tready),
-    .m_axis_tdata  (bus.m_axis_tdata),
-    .m_axis_tlast  (bus.m_axis_tlast),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
     .reg_clk       (bus.reg_clk),
     .reg_rst_n     (bus.reg_rst_n),
     .reg_req       (bus.reg_req),
     .reg_we        (bus.reg_we),
     .reg_addr      (bus.reg_addr),
     .reg_wdata     (bus.reg_wdata),
-    .reg_ack       (bus.reg_ack),
-    .reg_rdata     (bus.reg_rdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
     .tck           (bus.tck),
     .trst_n        (bus.trst_n),
     .tms           (bus.tms),
     .tdi           (bus.tdi),
-    .tdo           (bus.tdo),
+    .tdo           (tdo),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
     .scan_in       (8'h00),
@@ -64,9 +71,25 @@ module npu_top_tb;
     end
   end
 
+  // OUTPUTS TO THE BENCH
+  always @(s_axis_tready) if (bench != null) bench.s_axis_tready = s_axis_tready;
+  always @(m_axis_tvalid) if (bench != null) bench.m_axis_tvalid = m_axis_tvalid;
+  always @(m_axis_tdata) if (bench != null) bench.m_axis_tdata = m_axis_tdata;
+  always @(m_axis_tlast) if (bench != null) bench.m_axis_tlast = m_axis_tlast;
+  always @(reg_ack) if (bench != null) bench.reg_ack = reg_ack;
+  always @(reg_rdata) if (bench != null) bench.reg_rdata = reg_rdata;
+  always @(tdo) if (bench != null) bench.tdo = tdo;
+
   // RUN
   initial begin
     bench = new(bus);
+    bench.s_axis_tready = s_axis_tready;
+    bench.m_axis_tvalid = m_axis_tvalid;
+    bench.m_axis_tdata = m_axis_tdata;
+    bench.m_axis_tlast = m_axis_tlast;
+    bench.reg_ack = reg_ack;
+    bench.reg_rdata = reg_rdata;
+    bench.tdo = tdo;
     bench.run();
   end
 
