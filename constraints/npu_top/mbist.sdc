@@ -1,0 +1,21 @@
+# CLOCKS
+create_clock -name clk -period 1066.7 [get_ports clk]
+create_clock -name reg_clk -period 4000.0 [get_ports reg_clk]
+create_clock -name tck -period 20000.0 [get_ports tck]
+set_clock_uncertainty -setup 32.0 [all_clocks]
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+# TEST PINS
+# An MBIST run is functional operation started from the TAP, with both test pins low.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/npu_top/npu_top.sdc
+
+# CORE AND REGISTER-PORT CROSSINGS
+# The register-port handshake and its reset synchronizers are the only paths between clk and
+# reg_clk. They are bounded to under one core period and have no hold check.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

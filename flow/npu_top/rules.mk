@@ -1,0 +1,44 @@
+# TILE VIEWS
+# The tile's abstract LEF and one Liberty view per corner, each corner in a session of its own. They
+# come from the placed tile until its routed database exists (TILE_ABSTRACT_DB, TILE_CLOCK_BUILT=1).
+TILE_VIEWS ?= build/npu_tile/abstract
+TILE_ABSTRACT_DB ?= build/npu_tile/3_place.odb
+TILE_ABSTRACT_SDC ?= constraints/npu_tile/func.sdc
+TILE_CLOCK_BUILT ?= 0
+export TILE_VIEWS
+
+tile_views := $(TILE_VIEWS)/npu_tile.lef $(foreach role,slow typical fast,$(TILE_VIEWS)/npu_tile_$(role).lib)
+tile_view_env = TILE_DB=$(TILE_ABSTRACT_DB) TILE_SDC=$(TILE_ABSTRACT_SDC) TILE_CLOCK_BUILT=$(TILE_CLOCK_BUILT) \
+  ABSTRACT_DIR=$(TILE_VIEWS)
+
+$(TILE_VIEWS)/views.inputs: $(TILE_ABSTRACT_DB) FORCE
+	@$(STAMP) $@ "$(TOOLS)" "$(FLOW_HOME)" "TILE_CLOCK_BUILT=$(TILE_CLOCK_BUILT)" -- $(TILE_ABSTRACT_DB) \
+	  $(TILE_ABSTRACT_SDC) flow/npu_top/tile_abstract.tcl flow/lib/platform.tcl flow/npu_tile/setup.tcl
+
+$(TILE_VIEWS)/npu_tile_%.lib: $(TILE_VIEWS)/views.inputs
+	@mkdir -p $(TILE_VIEWS)/logs
+	$(tile_view_env) ABSTRACT_CORNER=$* $(OPENROAD_RUN) flow/npu_top/tile_abstract.tcl \
+	  > $(TILE_VIEWS)/logs/$*.log 2>&1 || (tail -20 $(TILE_VIEWS)/logs/$*.log; exit 1)
+
+# The LEF is written in the slow corner's session.
+$(TILE_VIEWS)/npu_tile.lef: $(TILE_VIEWS)/npu_tile_slow.lib
+	@test -f $@
+
+.PHONY: npu_tile-abstract
+npu_tile-abstract: $(tile_views)
+
+# TOP FLOW
+# The shared stages, with the tile as a hard macro whose ports come from its Liberty view. A new tile
+# view reruns the top from synthesis.
+npu_top_sdc := constraints/npu_top/func.sdc
+npu_top_rtl := $(filter-out rtl/npu_tile.sv rtl/tile_%.sv rtl/npu_sram_%.sv,$(wildcard rtl/*.sv))
+$(eval $(call block_flow,npu_top))
+npu_top_common += constraints/npu_top/npu_top.sdc $(tile_views)
+build/npu_top/1_synth.inputs: $(tile_views)
+
+# FLOORPLAN CHECK
+# The placed tile, and the placed top when it is there, against the floorplan targets.
+.PHONY: check-floorplan
+check-floorplan:
+	python3 scripts/check_floorplan.py --tile build/npu_tile/3_place.odb \
+	  $(if $(wildcard build/npu_top/3_place.odb),--top build/npu_top/3_place.odb)

@@ -1,0 +1,55 @@
+source flow/lib/platform.tcl
+source flow/npu_tile/setup.tcl
+
+set role $::env(ABSTRACT_CORNER)
+set corner [dict get {slow SS typical TT fast FF} $role]
+set out_dir $::env(ABSTRACT_DIR)
+file mkdir $out_dir
+
+# DATABASE AND LIBRARIES
+# One corner per session. With several corners loaded, the fast view gets the slow clock-to-output.
+read_db $::env(TILE_DB)
+foreach lib [cell_libs $corner $flavours] {
+  read_liberty $lib
+}
+foreach lib [macro_libs $macro_names] {
+  read_liberty $lib
+}
+source $platform_dir/setRC.tcl
+
+# PARASITICS
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# CONSTRAINTS
+# The views are written without driving cells and case analysis. write_timing_model counts a driver on
+# the clock port into every arc, which hides hold at the top, and the top needs the scan and MBIST arcs
+# in every mode.
+set ::clock_tree_built $::env(TILE_CLOCK_BUILT)
+rename set_driving_cell tile_set_driving_cell
+rename set_case_analysis tile_set_case_analysis
+proc set_driving_cell {args} {}
+proc set_case_analysis {args} {}
+read_sdc $::env(TILE_SDC)
+rename set_driving_cell {}
+rename set_case_analysis {}
+rename tile_set_driving_cell set_driving_cell
+rename tile_set_case_analysis set_case_analysis
+
+# VIEWS
+write_timing_model -library_name ${design_top}_$role -cell_name $design_top $out_dir/${design_top}_$role.lib
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
+}
+report_checks -path_delay max -format end -group_path_count 5
