@@ -128,6 +128,7 @@ package npu_tb_pkg;
     int dest;
     logic [511:0] beats[$];
     int hold_at = -1;      // the source stops before this beat until released
+    bit later_dest_random;  // TDEST of every beat after the first is random
 
     function new(int packet_dest);
       dest = packet_dest;

@@ -84,6 +84,7 @@ package npu_top_bench_pkg;
           vif.s_axis_tvalid = 1'b1;
           vif.s_axis_tdata = source_queue[0].beats[source_beat];
           vif.s_axis_tdest = source_queue[0].dest[3:0];
+          if (source_beat != 0 && source_queue[0].later_dest_random) vif.s_axis_tdest = 4'(timing_rng.below(16));
           vif.s_axis_tlast = (source_beat == source_queue[0].beats.size() - 1);
         end else begin
           vif.s_axis_tvalid = 1'b0;
@@ -356,8 +357,12 @@ package npu_top_bench_pkg;
       if (tdo === 1'bx || tdo === 1'bz) fail("tdo unknown");
       if (!tdo_unchecked && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
         fail($sformatf("tdo high in TAP state %s", tap_state.name()));
-      tdo_unchecked = 1'b0;
       tap_state = tap_next(tap_state, mode);
+
+      // tdo changes on the falling edge only
+      #3.0;
+      if (!tdo_unchecked && tdo !== out) fail("tdo changed after a rising TCK edge");
+      tdo_unchecked = 1'b0;
     endtask
 
     task tap_idle(int cycles);
@@ -790,8 +795,15 @@ package npu_top_bench_pkg;
       send(weight_packet(0, MAX_BEATS));
       random_activations();
       send(fill_packet(MAX_BEATS));
+
+      // Only the first beat's TDEST counts
       random_activations();
-      send(fill_packet(MAX_BEATS));
+      begin
+        stream_packet packet;
+        packet = fill_packet(MAX_BEATS);
+        packet.later_dest_random = 1'b1;
+        send(packet);
+      end
       build_range_tile(2, 4, 500, 20, FEATURES);
       send(weight_packet(2, MAX_BEATS));
       build_scattered_tile(4, 2, 4, 10, FEATURES);
@@ -1062,7 +1074,7 @@ package npu_top_bench_pkg;
         register_traffic();
       join_none
 
-      for (int iteration = 0; iteration < 4; iteration++) begin
+      for (int iteration = 0; iteration < 5; iteration++) begin
         int cut;
         build_scattered_tile(0, 3, 5, 20, FEATURES);
         build_scattered_tile(1, 2, 5, 20, FEATURES);
@@ -1075,10 +1087,24 @@ package npu_top_bench_pkg;
         // Reset in a weight load, in a fill, or while results drain
         case (iteration)
           0, 1: while (!(model.packet_open && model.packet_dest == iteration && model.packet_beat >= cut)) @(posedge vif.clk);
-          2: while (!(model.packet_open && model.packet_dest == FILL_DEST && model.packet_beat >= cut)) @(posedge vif.clk);
+          2, 4: while (!(model.packet_open && model.packet_dest == FILL_DEST && model.packet_beat >= cut)) @(posedge vif.clk);
           default: while (!(pending_groups.size() != 0 && pending_groups[0].total - pending_groups[0].remaining > 10))
             @(posedge vif.clk);
         endcase
+
+        // The last step resets the register port and the TAP alone, which must leave the streams untouched.
+        if (iteration == 4) begin
+          note("reg_rst_n and trst_n asserted in mid-fill");
+          #(0.001 * real'(rng.below(4000)));
+          set_reg_rst_n(1'b0);
+          #(4.0 * real'(rng.range(1, 6)) + 0.001 * real'(rng.below(900)));
+          set_reg_rst_n(1'b1);
+          tap_pulse_trst(1'b0);
+          tap_read_idcode("after trst_n in mid-traffic");
+          wait_idle();
+          continue;
+        end
+
         note($sformatf("rst_n asserted in step %0d", iteration));
         if (iteration == 1) fork
           tap_read_idcode("across a core reset");
@@ -1211,12 +1237,47 @@ package npu_top_bench_pkg;
     endtask
 
     // TEST: MBIST
+    // Starts a run and waits for s_axis_tready to fall, which marks its acceptance on an idle input.
+    task mbist_try_start(output bit accepted);
+      int waited;
+      mbist_start();
+      waited = 0;
+      accepted = 1'b1;
+      while (s_axis_tready === 1'b1 && accepted) begin
+        @(posedge vif.clk);
+        waited++;
+        if (waited > 400) accepted = 1'b0;
+      end
+      if (accepted) begin
+        model.mbist_accepted();
+        mbist_low_cycles = 0;
+        mbist_measuring = 1'b1;
+      end
+    endtask
+
+    task mbist_finish(longint start_cycle);
+      logic [3:0] status;
+      logic [199:0] flags;
+      do begin
+        mbist_status(status);
+        if (cycle - start_cycle > 20000) fail("MBIST not done within 20,000 core cycles");
+      end while (status[1] !== 1'b1);
+      if (status !== 4'b0010) fail($sformatf("MBIST_STATUS %b at the end of a run, expected 0010", status));
+      model.mbist_done = 1'b1;
+      note($sformatf("MBIST done after %0d core cycles with s_axis_tready low, seen through the TAP after %0d",
+                     mbist_low_cycles, cycle - start_cycle));
+      if (mbist_low_cycles < MBIST_MIN_CYCLES || mbist_low_cycles > MBIST_MAX_CYCLES + 3)
+        fail($sformatf("MBIST run held s_axis_tready low for %0d core cycles, expected %0d to %0d", mbist_low_cycles,
+                       MBIST_MIN_CYCLES, MBIST_MAX_CYCLES));
+      tap_instruction(IR_MBIST_RESULT);
+      tap_data(MBIST_FLAGS, '0, flags);
+      if (flags[MBIST_FLAGS-1:0] != 0) fail($sformatf("MBIST fail flags %h", flags[MBIST_FLAGS-1:0]));
+    endtask
+
     task test_mbist();
       logic [3:0] status;
       logic [31:0] value;
-      logic [199:0] flags;
-      real start_time;
-      int waited;
+      bit accepted;
       longint start_cycle;
 
       power_on();
@@ -1234,6 +1295,9 @@ package npu_top_bench_pkg;
       wait_cycles(20);
       mbist_start();
       model.mbist_refused++;
+      reg_read(REG_STATUS, value);
+      if (value[0] !== 1'b1 || value[10:8] !== 3'b000 || value[31:11] != 0)
+        fail($sformatf("STATUS %h while tile 0 computes", value));
       tap_idle(6);
       mbist_status(status);
       if (status[2:0] !== 3'b100) fail($sformatf("MBIST_STATUS %b after a start while tiles compute, expected x100", status));
@@ -1261,19 +1325,43 @@ package npu_top_bench_pkg;
       source_release = 1'b1;
       wait_idle();
 
-      // An accepted run, with trst_n pulsed while it runs
+      // A start while a group's results wait at a stalled output. Whether every busy flag has
+      // cleared depends on the output buffering, so the run may be refused; if it is accepted,
+      // the results must still leave unchanged during the run.
+      tile_clear(0);
+      send(weight_packet(0, 1));
+      tile_clear(3);
+      send(weight_packet(3, 1));
+      build_scattered_tile(6, 1, 1, 4, FEATURES);
+      send(weight_packet(6, MAX_BEATS));
+      wait_idle();
+      sink_hold = 1'b1;
+      random_activations();
+      send(fill_packet(MAX_BEATS));
+      while (m_axis_tvalid !== 1'b1) @(posedge vif.clk);
+      wait_cycles(300);
       start_cycle = cycle;
-      mbist_start();
-      start_time = $realtime;
-      waited = 0;
-      while (s_axis_tready === 1'b1) begin
-        @(posedge vif.clk);
-        waited++;
-        if (waited > 400) fail("s_axis_tready still high 400 cycles after an MBIST start on an idle block");
+      mbist_try_start(accepted);
+      tap_idle(2);
+      mbist_status(status);
+      if (accepted) begin
+        if (status[0] !== 1'b1) fail($sformatf("MBIST_STATUS %b after an accepted start, running not set", status));
+        note("MBIST accepted with results waiting at the output");
+        sink_hold = 1'b0;
+        mbist_finish(start_cycle);
+      end else begin
+        if (status[2:0] !== 3'b100) fail($sformatf("MBIST_STATUS %b for a start that was not accepted", status));
+        note("MBIST refused with results waiting at the output");
+        model.mbist_refused++;
+        sink_hold = 1'b0;
       end
-      model.mbist_accepted();
-      mbist_low_cycles = 0;
-      mbist_measuring = 1'b1;
+      wait_idle();
+      check_registers("after a start with results waiting");
+
+      // An accepted run on an idle block, with trst_n pulsed while it runs
+      start_cycle = cycle;
+      mbist_try_start(accepted);
+      if (!accepted) fail("s_axis_tready still high 400 cycles after an MBIST start on an idle block");
 
       // A fill offered during the run waits for its end and then finds every lane unloaded.
       random_activations();
@@ -1283,20 +1371,7 @@ package npu_top_bench_pkg;
       mbist_status(status);
       if (status[0] !== 1'b1) fail($sformatf("MBIST_STATUS %b during a run, running not set", status));
       tap_pulse_trst(1'b0);
-      do begin
-        mbist_status(status);
-        if (cycle - start_cycle > 20000) fail("MBIST not done within 20,000 core cycles");
-      end while (status[1] !== 1'b1);
-      if (status !== 4'b0010) fail($sformatf("MBIST_STATUS %b at the end of a run, expected 0010", status));
-      model.mbist_done = 1'b1;
-      note($sformatf("MBIST done after %0d core cycles with s_axis_tready low, seen through the TAP after %0d",
-                     mbist_low_cycles, cycle - start_cycle));
-      if (mbist_low_cycles < MBIST_MIN_CYCLES || mbist_low_cycles > MBIST_MAX_CYCLES + 3)
-        fail($sformatf("MBIST run held s_axis_tready low for %0d core cycles, expected %0d to %0d", mbist_low_cycles,
-                       MBIST_MIN_CYCLES, MBIST_MAX_CYCLES));
-      tap_instruction(IR_MBIST_RESULT);
-      tap_data(MBIST_FLAGS, '0, flags);
-      if (flags[MBIST_FLAGS-1:0] != 0) fail($sformatf("MBIST fail flags %h", flags[MBIST_FLAGS-1:0]));
+      mbist_finish(start_cycle);
       wait_idle();
       check_registers("after an MBIST run");
 
@@ -1309,15 +1384,9 @@ package npu_top_bench_pkg;
       check_registers("after traffic that follows MBIST");
 
       // rst_n abandons a run
-      mbist_start();
-      waited = 0;
-      while (s_axis_tready === 1'b1) begin
-        @(posedge vif.clk);
-        waited++;
-        if (waited > 400) fail("second MBIST run not accepted");
-      end
+      mbist_try_start(accepted);
+      if (!accepted) fail("MBIST start on an idle block after traffic not accepted");
       mbist_measuring = 1'b0;
-      model.mbist_accepted();
       wait_cycles(rng.range(300, 1200));
       core_reset(13.7);
       wait_stream_ready();
@@ -1397,9 +1466,14 @@ package npu_top_bench_pkg;
       wait_idle();
       check_registers("after packets to TDEST 9 to 15");
 
-      // A 300-beat weight load writes words 0 to 255 only
+      // A 300-beat weight load writes words 0 to 255 only, whatever TDEST its later beats carry
       build_scattered_tile(0, 2, 1, 12, FEATURES);
-      send(weight_packet(0, 300));
+      begin
+        stream_packet packet;
+        packet = weight_packet(0, 300);
+        packet.later_dest_random = 1'b1;
+        send(packet);
+      end
       wait_idle();
       if (model.stream_errors != 8) fail("bench: stream error count not as planned");
       check_registers("after a 300-beat weight load");
