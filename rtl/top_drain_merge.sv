@@ -1,0 +1,188 @@
+// Drain merge of one tile row: two tile buffers and the bus from the rows above.
+module top_drain_merge #(
+  parameter int ROW = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         left_valid,
+  input  logic [108:0] left_data,
+  output logic         left_credit,
+  input  logic         right_valid,
+  input  logic [108:0] right_data,
+  output logic         right_credit,
+
+  input  logic         above_valid,
+  input  logic [111:0] above_data,
+  output logic         above_ready,      // registered
+
+  output logic         out_valid,
+  output logic [111:0] out_data,         // {tile, drain beat}
+  input  logic         out_ready
+);
+
+  localparam bit       HAS_ABOVE    = ROW < 3;
+  localparam int       ABOVE_WEIGHT = HAS_ABOVE ? 2 * (3 - ROW) : 1;
+  localparam bit [2:0] LEFT_TILE    = 3'(ROW);
+  localparam bit [2:0] RIGHT_TILE   = 3'(ROW + 4);
+
+  localparam bit [1:0] TURN_LEFT  = 2'd0;
+  localparam bit [1:0] TURN_RIGHT = 2'd1;
+  localparam bit [1:0] TURN_ABOVE = 2'd2;
+
+  // TILE BUFFERS
+  logic         left_head_valid;
+  logic [108:0] left_head;
+  logic         left_pop;
+  logic         right_head_valid;
+  logic [108:0] right_head;
+  logic         right_pop;
+
+  top_drain_fifo #(.DEPTH(4), .WIDTH(109)) u_left_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (left_valid),
+    .push_data  (left_data),
+    .pop        (left_pop),
+    .head_valid (left_head_valid),
+    .head_data  (left_head),
+    .space      ()
+  );
+
+  top_drain_fifo #(.DEPTH(4), .WIDTH(109)) u_right_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (right_valid),
+    .push_data  (right_data),
+    .pop        (right_pop),
+    .head_valid (right_head_valid),
+    .head_data  (right_head),
+    .space      ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_credit  <= 1'b0;
+      right_credit <= 1'b0;
+    end else begin
+      left_credit  <= left_pop;
+      right_credit <= right_pop;
+    end
+  end
+
+  // BUS FROM ABOVE
+  logic         above_head_valid;
+  logic [111:0] above_head;
+  logic         above_pop;
+
+  if (HAS_ABOVE) begin : gen_above
+    top_drain_fifo #(.DEPTH(2), .WIDTH(112)) u_above_buffer (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (above_valid && above_ready),
+      .push_data  (above_data),
+      .pop        (above_pop),
+      .head_valid (above_head_valid),
+      .head_data  (above_head),
+      .space      (above_ready)
+    );
+  end else begin : gen_no_above
+    assign above_head_valid = 1'b0;
+    assign above_head       = '0;
+    assign above_ready      = 1'b0;
+  end
+
+  // WEIGHTED ROUND ROBIN
+  logic [1:0] turn;
+  logic [2:0] above_run;
+  logic       load;
+  logic       grant_left;
+  logic       grant_right;
+  logic       grant_above;
+
+  assign load = !out_valid || out_ready;
+
+  always_comb begin
+    grant_left  = 1'b0;
+    grant_right = 1'b0;
+    grant_above = 1'b0;
+    if (load) begin
+      case (turn)
+        TURN_RIGHT: begin
+          if (right_head_valid) grant_right = 1'b1;
+          else if (above_head_valid) grant_above = 1'b1;
+          else if (left_head_valid) grant_left = 1'b1;
+        end
+        TURN_ABOVE: begin
+          if (above_head_valid) grant_above = 1'b1;
+          else if (left_head_valid) grant_left = 1'b1;
+          else if (right_head_valid) grant_right = 1'b1;
+        end
+        default: begin
+          if (left_head_valid) grant_left = 1'b1;
+          else if (right_head_valid) grant_right = 1'b1;
+          else if (above_head_valid) grant_above = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign left_pop  = grant_left;
+  assign right_pop = grant_right;
+  assign above_pop = grant_above;
+
+  // The bus from above carries the beats of 2 * (3 - ROW) tiles, so it keeps the turn for that
+  // many grants in a row. Without it the top rows would get a smaller share than the bottom ones.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn      <= TURN_LEFT;
+      above_run <= '0;
+    end else if (grant_left) begin
+      turn <= TURN_RIGHT;
+    end else if (grant_right) begin
+      turn      <= HAS_ABOVE ? TURN_ABOVE : TURN_LEFT;
+      above_run <= '0;
+    end else if (grant_above) begin
+      if (turn == TURN_ABOVE && above_run != 3'(ABOVE_WEIGHT - 1)) begin
+        above_run <= above_run + 1'b1;
+      end else begin
+        turn      <= TURN_LEFT;
+        above_run <= '0;
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic         out_clock;
+  logic [111:0] selected;
+
+  always_comb begin
+    if (grant_above) selected = above_head;
+    else if (grant_right) selected = {RIGHT_TILE, right_head};
+    else selected = {LEFT_TILE, left_head};
+  end
+
+  npu_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (grant_left || grant_right || grant_above),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data <= selected;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= grant_left || grant_right || grant_above;
+    end
+  end
+
+endmodule
