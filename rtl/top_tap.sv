@@ -13,25 +13,25 @@ module top_tap (
   input  logic [159:0] mbist_fail        // core clock, static while mbist_done is high
 );
 
-  typedef enum logic [3:0] {
-    TEST_LOGIC_RESET = 4'h0,
-    RUN_TEST_IDLE    = 4'h1,
-    SELECT_DR        = 4'h2,
-    CAPTURE_DR       = 4'h3,
-    SHIFT_DR         = 4'h4,
-    EXIT1_DR         = 4'h5,
-    PAUSE_DR         = 4'h6,
-    EXIT2_DR         = 4'h7,
-    UPDATE_DR        = 4'h8,
-    SELECT_IR        = 4'h9,
-    CAPTURE_IR       = 4'hA,
-    SHIFT_IR         = 4'hB,
-    EXIT1_IR         = 4'hC,
-    PAUSE_IR         = 4'hD,
-    EXIT2_IR         = 4'hE,
-    UPDATE_IR        = 4'hF
-  } tap_state_t;
+  // TAP STATES
+  localparam bit [3:0] TEST_LOGIC_RESET = 4'h0;
+  localparam bit [3:0] RUN_TEST_IDLE    = 4'h1;
+  localparam bit [3:0] SELECT_DR        = 4'h2;
+  localparam bit [3:0] CAPTURE_DR       = 4'h3;
+  localparam bit [3:0] SHIFT_DR         = 4'h4;
+  localparam bit [3:0] EXIT1_DR         = 4'h5;
+  localparam bit [3:0] PAUSE_DR         = 4'h6;
+  localparam bit [3:0] EXIT2_DR         = 4'h7;
+  localparam bit [3:0] UPDATE_DR        = 4'h8;
+  localparam bit [3:0] SELECT_IR        = 4'h9;
+  localparam bit [3:0] CAPTURE_IR       = 4'hA;
+  localparam bit [3:0] SHIFT_IR         = 4'hB;
+  localparam bit [3:0] EXIT1_IR         = 4'hC;
+  localparam bit [3:0] PAUSE_IR         = 4'hD;
+  localparam bit [3:0] EXIT2_IR         = 4'hE;
+  localparam bit [3:0] UPDATE_IR        = 4'hF;
 
+  // INSTRUCTIONS
   localparam bit [3:0]  IDCODE       = 4'b0001;
   localparam bit [3:0]  MBIST_START  = 4'b1000;
   localparam bit [3:0]  MBIST_STATUS = 4'b1001;
@@ -39,8 +39,8 @@ module top_tap (
   localparam bit [31:0] IDCODE_VALUE = 32'h1000_6A3B;
 
   // STATE MACHINE
-  tap_state_t state;
-  tap_state_t state_next;
+  logic [3:0] state;
+  logic [3:0] state_next;
 
   always_comb begin
     case (state)
