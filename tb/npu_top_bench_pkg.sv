@@ -5,7 +5,7 @@ package npu_top_bench_pkg;
 
   class npu_top_bench;
 
-    // FAILURE AND WATCHDOG
+    // PORTS
     virtual npu_top_if vif;
 
     // Outputs, copied in by the testbench module whenever they change. A design path from an
@@ -17,21 +17,24 @@ package npu_top_bench_pkg;
     logic reg_ack;
     logic [31:0] reg_rdata;
     logic tdo;
+
+    // RUN
     string test_name = "workload";
     real clk_period_ns = 1.0667;
     real clk_half_ns = 0.533;
-    int mbist_low_cycles = 0;
-    bit mbist_measuring = 1'b0;
     bit failed = 1'b0;
     real watchdog_ns = 100000.0;
     random_source rng;            // stimulus
     random_source timing_rng;     // valid gaps and ready
     npu_model model;
+    int mbist_low_cycles = 0;     // s_axis_tready low since an accepted MBIST start
+    bit mbist_measuring = 1'b0;
 
     function new(virtual npu_top_if bus);
       vif = bus;
     endfunction
 
+    // FAILURE
     function void fail(string reason);
       if (!failed) $display("BENCH FAIL %s: %s (at %0.3f ns)", test_name, reason, $realtime);
       failed = 1'b1;
@@ -635,10 +638,12 @@ package npu_top_bench_pkg;
       end
     endtask
 
+    // The resets start high and fall at 0.1 ns, so that asynchronous flops see an edge from any start state.
     task power_on();
+      #0.1;
       set_rst_n(1'b0);
       set_reg_rst_n(1'b0);
-      vif.trst_n = 1'b0;
+      set_trst_n(1'b0);
       #23.3;
       set_trst_n(1'b1);
       tap_state = TEST_LOGIC_RESET;
@@ -962,6 +967,27 @@ package npu_top_bench_pkg;
       reg_unlock();
       model.shift = 11;
       reg_expect(REG_CONFIG, 32'h0B, "CONFIG after a write held through reg_rst_n");
+
+      // reg_rst_n at sixteen points of a write and its release, each followed by reads and a fresh write
+      for (int point = 0; point < 16; point++) begin
+        logic [31:0] written;
+        written = 32'(rng.range(0, 31));
+        reg_lock();
+        reg_raise(1'b1, REG_CONFIG, written);
+        #(0.3 + 2.7 * real'(point));
+        set_reg_rst_n(1'b0);
+        vif.reg_req = 1'b0;
+        #(4.0 * real'(rng.range(1, 4)) + 0.7);
+        set_reg_rst_n(1'b1);
+        reg_unlock();
+        reg_read(REG_CONFIG, value);
+        if (value !== 32'(model.shift) && value !== written)
+          fail($sformatf("CONFIG reads %h after reg_rst_n cut a write of %h over %h", value, written, model.shift));
+        model.shift = int'(value);
+        reg_expect(REG_ID, ID_VALUE, "ID after reg_rst_n cut a write");
+        set_shift(rng.range(0, 31));
+        reg_expect(REG_CONFIG, 32'(model.shift), "CONFIG written after reg_rst_n cut a write");
+      end
 
       // rst_n alone after a write, at three points of the handshake, then every register
       for (int point = 0; point < 3; point++) begin
@@ -1401,58 +1427,79 @@ package npu_top_bench_pkg;
       check_registers("after the abandoned run");
     endtask
 
-    // TEST: LANES PAST THE END OF THEIR REGION
+    // TEST: LANES AT THE END OF THEIR REGION
+    // One region case a lane, rotated so that every lane of every tile meets each of them
+    task build_region_case(int tile, int lane, int kind);
+      int first;
+      region_clear(tile, lane);
+      case (kind)
+        0: begin
+          // A count of 10 over three lists and a zero tail
+          for (int i = 0; i < 3; i++) void'(region_add_list(tile, lane, random_scale(), scattered_list(20, FEATURES)));
+          regions[tile][lane][0] = 16'd10;
+        end
+        1: begin
+          // The second list runs past entry 1,023 with no end of list
+          void'(region_add_list(tile, lane, random_scale(), scattered_list(30, FEATURES)));
+          first = region_used[tile][lane];
+          regions[tile][lane][first] = 16'(random_scale());
+          for (int n = first + 1; n < REGION; n++)
+            regions[tile][lane][n] = weight_entry(rng.below(FEATURES), rng.below(2) == 1, 1'b0);
+          regions[tile][lane][0] = 16'd2;
+        end
+        2, 4: begin
+          // Two lists end exactly on entry 1,023; the count asks for a third, or for exactly two
+          void'(region_add_list(tile, lane, random_scale(), scattered_list(rng.range(1, 900), FEATURES)));
+          void'(region_add_list(tile, lane, random_scale(),
+                                scattered_list(REGION - region_used[tile][lane] - 1, FEATURES)));
+          if (region_used[tile][lane] != REGION) fail("bench: region not full");
+          regions[tile][lane][0] = (kind == 2) ? 16'd3 : 16'd2;
+        end
+        3: begin
+          // The third list's scale word is entry 1,023
+          void'(region_add_list(tile, lane, random_scale(), scattered_list(rng.range(1, 900), FEATURES)));
+          void'(region_add_list(tile, lane, random_scale(),
+                                scattered_list(REGION - region_used[tile][lane] - 2, FEATURES)));
+          regions[tile][lane][REGION - 1] = 16'(random_scale());
+          regions[tile][lane][0] = 16'd3;
+        end
+        5: begin
+          // Normal lists with a wrong entry total
+          for (int i = 0; i < 3; i++)
+            void'(region_add_list(tile, lane, random_scale(), scattered_list(rng.range(1, 40), FEATURES)));
+          regions[tile][lane][1] = 16'hFFFF;
+        end
+        6: region_header(tile, lane);
+        default: begin
+          for (int i = 0; i < 4; i++)
+            void'(region_add_list(tile, lane, random_scale(), scattered_list(rng.range(1, 40), FEATURES)));
+          regions[tile][lane][1] = 16'h0;
+        end
+      endcase
+    endtask
+
     task test_overrun();
-      entry_queue_t entries;
+      longint errors;
       power_on();
       set_shift(12);
 
-      tile_clear(0);
-      // Lane 0: a count of 10 with three lists and a zero tail
-      for (int i = 0; i < 3; i++) void'(region_add_list(0, 0, random_scale(), scattered_list(20, FEATURES)));
-      regions[0][0][0] = 16'd10;
-      // Lane 1: the second list runs past entry 1,023 with no end of list
-      void'(region_add_list(0, 1, random_scale(), scattered_list(30, FEATURES)));
-      regions[0][1][region_used[0][1]] = 16'(random_scale());
-      for (int n = region_used[0][1] + 1; n < REGION; n++) regions[0][1][n] = weight_entry(rng.below(FEATURES), rng.below(2) == 1, 1'b0);
-      regions[0][1][0] = 16'd2;
-      // Lane 2: two lists end exactly on entry 1,023, and the count asks for a third
-      void'(region_add_list(0, 2, random_scale(), scattered_list(500, FEATURES)));
-      void'(region_add_list(0, 2, random_scale(), scattered_list(REGION - region_used[0][2] - 1, FEATURES)));
-      if (region_used[0][2] != REGION) fail("bench: lane 2 region not full");
-      regions[0][2][0] = 16'd3;
-      // Lane 3: the third list's scale word is entry 1,023
-      void'(region_add_list(0, 3, random_scale(), scattered_list(400, FEATURES)));
-      void'(region_add_list(0, 3, random_scale(), scattered_list(REGION - region_used[0][3] - 2, FEATURES)));
-      regions[0][3][REGION - 1] = 16'(random_scale());
-      regions[0][3][0] = 16'd3;
-      // Lanes 4 and 5: normal lists with a wrong entry total; lane 6 a count of 0; lane 7 normal
-      for (int i = 0; i < 3; i++) void'(region_add_list(0, 4, random_scale(), scattered_list(rng.range(1, 40), FEATURES)));
-      regions[0][4][1] = 16'hFFFF;
-      for (int i = 0; i < 5; i++) void'(region_add_list(0, 5, random_scale(), scattered_list(rng.range(1, 40), FEATURES)));
-      regions[0][5][1] = 16'h0;
-      region_header(0, 6);
-      for (int i = 0; i < 4; i++) void'(region_add_list(0, 7, random_scale(), scattered_list(rng.range(1, 40), FEATURES)));
-
-      // Tile 1: short lists, and lane 7 with a count of 5 over two lists and a zero tail
-      build_scattered_tile(1, 3, 1, 25, FEATURES);
-      region_clear(1, 7);
-      for (int i = 0; i < 2; i++) void'(region_add_list(1, 7, random_scale(), scattered_list(10, FEATURES)));
-      regions[1][7][0] = 16'd5;
-
-      send(weight_packet(0, MAX_BEATS));
-      send(weight_packet(1, MAX_BEATS));
+      for (int t = 0; t < TILES; t++) begin
+        for (int l = 0; l < LANES; l++) build_region_case(t, l, (3 * t + l) % 8);
+        send(weight_packet(t, MAX_BEATS));
+      end
       random_activations();
       send(fill_packet(MAX_BEATS));
       wait_idle();
-      if (model.lane_errors[0] != 4 || model.lane_errors[1] != 1) fail("bench: overrun lanes not as planned");
-      check_registers("after one group with overruns");
+      errors = 0;
+      foreach (model.lane_errors[t]) errors += model.lane_errors[t];
+      if (errors != 4 * TILES) fail("bench: region-end lanes not as planned");
+      check_registers("after one group at the region ends");
 
       // Weights held: the next fill is accepted and the same lanes stop again
       random_activations();
       send(fill_packet(MAX_BEATS));
       wait_idle();
-      check_registers("after a second group with overruns");
+      check_registers("after a second group at the region ends");
     endtask
 
     // TEST: STREAM ERRORS AND REQUANTIZATION
@@ -1748,7 +1795,7 @@ package npu_top_bench_pkg;
         "core_reset":     begin watchdog_ns = 60000.0; test_core_reset(); end
         "tap":            begin watchdog_ns = 40000.0; test_tap(); end
         "mbist":          begin watchdog_ns = 60000.0; test_mbist(); end
-        "overrun":        begin watchdog_ns = 30000.0; test_overrun(); end
+        "overrun":        begin watchdog_ns = 40000.0; test_overrun(); end
         "errors_requant": begin watchdog_ns = 60000.0; test_errors_requant(); end
         "vectors":        begin watchdog_ns = 40000.0; test_vectors(); end
         "drain_stress":   begin watchdog_ns = 60000.0; test_drain_stress(); end

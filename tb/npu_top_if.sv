@@ -5,9 +5,9 @@ interface npu_top_if;
   logic reg_clk = 1'b0;
   logic tck = 1'b0;
   bit tck_running = 1'b1;              // TCK is held low while this is 0
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  logic trst_n = 1'b1;
 
   logic s_axis_tvalid = 1'b0;
   logic [511:0] s_axis_tdata = '0;
