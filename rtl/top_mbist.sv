@@ -61,16 +61,16 @@ module top_mbist (
   logic [7:0] address;
   logic [4:0] drain_count;
   logic       accept;
-  logic       two_ops;
+  logic       two_operations;
   logic       down;
   logic       address_last;
   logic       element_end;
 
-  assign accept       = start && state == IDLE && quiet;
-  assign two_ops      = element != 3'd0 && element != 3'd5;
-  assign down         = element == 3'd3 || element == 3'd4;
-  assign address_last = down ? address == 8'd0 : address == 8'd255;
-  assign element_end  = address_last && (second || !two_ops);
+  assign accept         = start && state == IDLE && quiet;
+  assign two_operations = element != 3'd0 && element != 3'd5;
+  assign down           = element == 3'd3 || element == 3'd4;
+  assign address_last   = down ? address == 8'd0 : address == 8'd255;
+  assign element_end    = address_last && (second || !two_operations);
 
   always_comb begin
     state_next = state;
@@ -102,7 +102,7 @@ module top_mbist (
           element <= element + 1'b1;
           second  <= 1'b0;
           address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
-        end else if (two_ops && !second) begin
+        end else if (two_operations && !second) begin
           second <= 1'b1;
         end else begin
           second  <= 1'b0;
@@ -142,13 +142,13 @@ module top_mbist (
   end
 
   // COMMAND REGISTER
-  // Elements: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). The
-  // first operation of each element is a read except in the first, and the second is a write.
-  logic read_op;
+  // March C- runs up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up (r0).
+  // The background bit is the value written or expected by the current operation.
+  logic read_operation;
   logic background;
 
-  assign read_op    = element == 3'd5 || (two_ops && !second);
-  assign background = (element == 3'd2 || element == 3'd4) ? !second : (element != 3'd0 && second);
+  assign read_operation = element == 3'd5 || (two_operations && !second);
+  assign background     = (element == 3'd2 || element == 3'd4) ? !second : (element != 3'd0 && second);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,8 +161,8 @@ module top_mbist (
     end else begin
       mbist_mode  <= state_next != IDLE;
       mbist_clear <= state_next == CLEAR;
-      mbist_write <= state == MARCH && !read_op;
-      mbist_read  <= state == MARCH && read_op;
+      mbist_write <= state == MARCH && !read_operation;
+      mbist_read  <= state == MARCH && read_operation;
       mbist_addr  <= address;
       mbist_data  <= background;
     end

@@ -19,15 +19,15 @@ module top_stream_in (
   output logic         quiet,            // no packet open and no beat in the broadcast pipeline
   output logic         stream_error,
 
-  output logic         bc_valid,
-  output logic         bc_act,
-  output logic         bc_weight,
-  output logic [2:0]   bc_dest,
-  output logic         bc_first,
-  output logic         bc_last,
-  output logic [7:0]   bc_index,
-  output logic         bc_keep_data,
-  output logic [511:0] bc_data
+  output logic         broadcast_valid,
+  output logic         broadcast_act,
+  output logic         broadcast_weight,
+  output logic [2:0]   broadcast_dest,
+  output logic         broadcast_first,
+  output logic         broadcast_last,
+  output logic [7:0]   broadcast_index,
+  output logic         broadcast_keep_data,
+  output logic [511:0] broadcast_data
 );
 
   localparam bit [3:0] FILL_DEST     = 4'd8;
@@ -35,8 +35,8 @@ module top_stream_in (
   localparam int       PIPELINE_ROWS = 4;
 
   // STARTUP DELAY
-  // The reset synchronizer takes two edges, so 14 more make the 16 cycles after the pin is
-  // released. The tile reset pipeline is 4 rows plus the tile's own port register.
+  // The reset synchronizer releases two edges after the pin, so 14 more cycles make the 16 of the
+  // interface. The tile reset pipeline (4 rows and the tile's own port register) is through by then.
   logic [3:0] startup;
   logic       started;
 
@@ -160,15 +160,15 @@ module top_stream_in (
   // BROADCAST BEAT
   // Beats past number 255 are dropped. The TLAST beat of an overlong fill still has to start the
   // tiles, so it goes out as a second write of word 255 with the data that every row still holds.
-  assign bc_valid     = pop && !is_bad && (!overflow || (is_fill && head_last));
-  assign bc_act       = is_fill;
-  assign bc_weight    = is_weight;
-  assign bc_dest      = dest[2:0];
-  assign bc_first     = is_first;
-  assign bc_last      = head_last;
-  assign bc_index     = overflow ? 8'd255 : number;
-  assign bc_keep_data = overflow;
-  assign bc_data      = head[511:0];
+  assign broadcast_valid     = pop && !is_bad && (!overflow || (is_fill && head_last));
+  assign broadcast_act       = is_fill;
+  assign broadcast_weight    = is_weight;
+  assign broadcast_dest      = dest[2:0];
+  assign broadcast_first     = is_first;
+  assign broadcast_last      = head_last;
+  assign broadcast_index     = overflow ? 8'd255 : number;
+  assign broadcast_keep_data = overflow;
+  assign broadcast_data      = head[511:0];
 
   assign stream_error = pop && ((is_first && is_bad) || (!is_bad && number == 8'd255 && !head_last && !overflow));
 
@@ -190,7 +190,7 @@ module top_stream_in (
     if (!rst_n) begin
       sent <= '0;
     end else begin
-      sent <= {sent[PIPELINE_ROWS-2:0], bc_valid};
+      sent <= {sent[PIPELINE_ROWS-2:0], broadcast_valid};
     end
   end
 
