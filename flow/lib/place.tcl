@@ -1,0 +1,39 @@
+source $::env(FLOW_LIB)/common.tcl
+
+read_stage_db 2_floorplan
+set sdc_files [list $build_dir/2_floorplan.sdc]
+read_constraints $sdc_files
+source $platform_dir/setRC.tcl
+set_dont_use [concat {*}[lmap pattern $dont_use {get_lib_cells */$pattern}]]
+
+# GLOBAL PLACEMENT
+set start [clock seconds]
+global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+set global_seconds [expr {[clock seconds] - $start}]
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+set repair_seconds [expr {[clock seconds] - $start - $global_seconds}]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+require_power_grid
+set place_seconds [expr {[clock seconds] - $start}]
+
+# REPORTS
+estimate_parasitics -placement
+set report $build_dir/3_place.rpt
+set handle [open $report w]
+puts $handle "global_placement_s $global_seconds"
+puts $handle "repair_design_s $repair_seconds"
+puts $handle "placement_s $place_seconds"
+close $handle
+report_area $report
+report_cell_mix $report
+report_block_timing $report {ss ff}
+
+write_stage 3_place $sdc_files

@@ -1,0 +1,168 @@
+set block [ord::get_db_block]
+set core [ord::get_core_area]
+lassign $core core_x0 core_y0 core_x1 core_y1
+set site_width 0.054
+set row_height 0.27
+
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+proc bus_index {name} {
+  return [expr {[regexp {\[([0-9]+)\]$} $name -> index] ? $index : -1}]
+}
+
+# MACRO SLOTS
+# Every macro has its pins on one long edge, on M4. Each pin edge faces a
+# channel that it shares with one other macro, and the backs abut. From west
+# to east: port band, west bank column (MY), channel A, north and south pairs
+# (R0 then MY), channel B, pairs, channel C, east bank column (R0) backed by
+# the west weight-buffer column (MY), channel D, east weight-buffer column
+# (R0) on the core edge. The top and bottom banks of the columns share
+# channels A and C with the row pairs. A corridor at mid-height, clear of
+# macros, joins the port band, the lanes and channel D on M2 to M4.
+set bank_width 8.36
+set bank_height 42.0
+set buffer_width 16.72
+set buffer_height 84.0
+set port_band 8.1
+
+set y_bottom $core_y0
+set y_lower [snap [expr {$core_y0 + $bank_height + 0.1}] $core_y0 $row_height]
+set y_top [expr {[snap [expr {$core_y1 - $bank_height - 0.13}] $core_y0 $row_height]}]
+set y_upper [expr {[snap [expr {$y_top - $bank_height - 0.13}] $core_y0 $row_height]}]
+set y_buffer_top [expr {[snap [expr {$core_y1 - $buffer_height - 0.13}] $core_y0 $row_height]}]
+
+set x_west [snap [expr {$core_x0 + $port_band}] $core_x0 $site_width]
+set x_buffer_east [expr {floor(($core_x1 - $buffer_width - $core_x0) / $site_width) * $site_width + $core_x0}]
+set channel_buffers 11.88
+set x_buffer_west [snap [expr {$x_buffer_east - $channel_buffers - $buffer_width}] $core_x0 $site_width]
+set x_east [expr {floor(($x_buffer_west - $bank_width - $core_x0) / $site_width) * $site_width + $core_x0}]
+
+# Channels A, B and C split what the row pairs leave between the columns
+set pin_west [expr {$x_west + $bank_width}]
+set channel_row [expr {($x_east - $pin_west - 4 * $bank_width) / 3}]
+set x_pair1 [snap [expr {$pin_west + $channel_row}] $core_x0 $site_width]
+set x_pair1_back [expr {ceil(($x_pair1 + $bank_width - $core_x0) / $site_width) * $site_width + $core_x0}]
+set x_pair2 [snap [expr {$x_pair1_back + $bank_width + $channel_row}] $core_x0 $site_width]
+set x_pair2_back [expr {ceil(($x_pair2 + $bank_width - $core_x0) / $site_width) * $site_width + $core_x0}]
+
+# Banks 0 to 7 (in_data[255:0]) in the south half, banks 8 to 15 in the
+# north half, so each bank sits on the side of the port band where its
+# broadcast bits enter.
+set bank_slots [list \
+  [list $x_west $y_bottom MY] [list $x_west $y_lower MY] \
+  [list $x_pair1 $y_bottom R0] [list $x_pair1_back $y_bottom MY] \
+  [list $x_pair2 $y_bottom R0] [list $x_pair2_back $y_bottom MY] \
+  [list $x_east $y_bottom R0] [list $x_east $y_lower R0] \
+  [list $x_west $y_upper MY] [list $x_west $y_top MY] \
+  [list $x_pair1 $y_top R0] [list $x_pair1_back $y_top MY] \
+  [list $x_pair2 $y_top R0] [list $x_pair2_back $y_top MY] \
+  [list $x_east $y_upper R0] [list $x_east $y_top R0]]
+set buffer_slots [list \
+  [list $x_buffer_west $y_bottom MY] [list $x_buffer_east $y_bottom R0] \
+  [list $x_buffer_west $y_buffer_top MY] [list $x_buffer_east $y_buffer_top R0]]
+
+# MACROS
+# Found by master and taken in the order of the indices in their names
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+foreach {master slots} [list fakeram7_256x32 $bank_slots fakeram_256x128 $buffer_slots] {
+  set names [macros_of $master]
+  if {[llength $names] != [llength $slots]} {
+    error "found [llength $names] $master macros for [llength $slots] slots"
+  }
+  foreach name $names slot $slots {
+    lassign $slot x y orient
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  }
+}
+
+# PINS
+# All pins on the west edge on M4, grouped by data flow from south to north:
+# scan, MBIST, broadcast data low half, broadcast control, clk at
+# mid-height, broadcast data high half, drain.
+set groups [dict create scan {} mbist {} data_low {} control {} clock {} data_high {} drain {}]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] in {POWER GROUND}} continue
+  switch -regexp -matchvar match -- $name {
+    {^scan_}                  { dict lappend groups scan $name }
+    {^mbist_}                 { dict lappend groups mbist $name }
+    {^in_data\[([0-9]+)\]$}   { dict lappend groups [expr {[lindex $match 1] < 256 ? "data_low" : "data_high"}] $name }
+    {^(in_|rst_n$)}           { dict lappend groups control $name }
+    {^clk$}                   { dict lappend groups clock $name }
+    {^(drain_|retire_|lane_)} { dict lappend groups drain $name }
+    default                   { error "port $name belongs to no pin group" }
+  }
+}
+dict for {group names} $groups {
+  dict set groups $group [lsort -command {apply {{a b} {
+    set stem [string compare [regsub {\[.*} $a {}] [regsub {\[.*} $b {}]]
+    expr {$stem != 0 ? $stem : [bus_index $a] - [bus_index $b]}
+  }}} $names]
+}
+
+set pin_pitch 0.24
+set group_gap 0.96
+set y_clock [snap [expr {($core_y0 + $core_y1) / 2}] 0.012 0.048]
+place_pin -pin_name clk -layer M4 -location [list 0 $y_clock] -pin_size {0.24 0.024} -force_to_die_boundary
+
+set y $y_clock
+foreach group {control data_low mbist scan} {
+  set y [expr {$y - $group_gap + $pin_pitch}]
+  foreach name [lreverse [dict get $groups $group]] {
+    set y [expr {$y - $pin_pitch}]
+    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.24 0.024} -force_to_die_boundary
+  }
+}
+set y_lowest $y
+
+set y $y_clock
+foreach group {data_high drain} {
+  set y [expr {$y + $group_gap - $pin_pitch}]
+  foreach name [dict get $groups $group] {
+    set y [expr {$y + $pin_pitch}]
+    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.24 0.024} -force_to_die_boundary
+  }
+}
+if {$y_lowest < $core_y0 || $y > $core_y1} {
+  error "west edge pins run from $y_lowest to $y um, beyond the core"
+}
+
+# ROWS AND TAPS
+# The halo cuts rows around every macro, so no cell lands in the seams
+# between abutted macro backs.
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_[lindex $flavours 0] \
+  -endcap_master TAPCELL_ASAP7_75t_[lindex $flavours 0] \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# POWER GRID
+# M1 and M2 rails, M5 and M6 straps, pins on M6. The SRAMs' M4 rails are
+# joined to the M5 straps that cross them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+define_pdn_grid -name sram -macro -cells $macro_names -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,22 @@
+set design_top npu_tile
+set macro_names {fakeram7_256x32 fakeram_256x128}
+
+# SYNTHESIS
+# LVT first, so flops, ties and clock buffers are LVT.
+set flavours {L R SL}
+set max_slvt_share 0.35
+
+# DFFHQx4 has no scan twin, and clock gates come only from the RTL wrapper.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFLQN* SDF* ICG* DHL* DLL*}
+set abc_script speed
+
+# FLOORPLAN
+# 139 x 208 um outline (1:1.5). Rows are 0.27 um, sites 0.054 um.
+set die_area {0 0 139.32 208.44}
+set core_area {1.08 1.08 138.24 207.36}
+set tap_distance 25
+set macro_halo 1.0
+
+# PLACEMENT
+set place_density 0.50
+set place_pad 1
