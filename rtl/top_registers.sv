@@ -106,6 +106,34 @@ module top_registers (
     end
   end
 
+  // EVENT REGISTERS
+  // Events are registered where the counters sit, so each 32-bit carry chain starts at a local
+  // flop and not at the stream decode or the end of the spine.
+  logic        stream_error_q;
+  logic        mbist_refused_q;
+  logic        group_sent_q;
+  logic [7:0]  busy_q;
+  logic [31:0] retire_q;
+  logic [7:0]  lane_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_error_q  <= 1'b0;
+      mbist_refused_q <= 1'b0;
+      group_sent_q    <= 1'b0;
+      busy_q          <= '0;
+      retire_q        <= '0;
+      lane_error_q    <= '0;
+    end else begin
+      stream_error_q  <= stream_error;
+      mbist_refused_q <= mbist_refused;
+      group_sent_q    <= group_sent;
+      busy_q          <= busy;
+      retire_q        <= retire;
+      lane_error_q    <= lane_error;
+    end
+  end
+
   // COUNTERS
   logic [31:0] stream_errors;
   logic [31:0] refused_count;
@@ -120,9 +148,9 @@ module top_registers (
       refused_count <= '0;
       groups        <= '0;
     end else begin
-      stream_errors <= stream_errors + 32'(stream_error);
-      refused_count <= refused_count + 32'(mbist_refused);
-      groups        <= groups + 32'(group_sent);
+      stream_errors <= stream_errors + 32'(stream_error_q);
+      refused_count <= refused_count + 32'(mbist_refused_q);
+      groups        <= groups + 32'(group_sent_q);
     end
   end
 
@@ -133,9 +161,9 @@ module top_registers (
         retired[tile]     <= '0;
         lane_errors[tile] <= '0;
       end else begin
-        busy_cycles[tile] <= busy_cycles[tile] + 32'(busy[tile]);
-        retired[tile]     <= retired[tile] + 32'(retire[4*tile +: 4]);
-        lane_errors[tile] <= lane_errors[tile] + 32'(lane_error[tile]);
+        busy_cycles[tile] <= busy_cycles[tile] + 32'(busy_q[tile]);
+        retired[tile]     <= retired[tile] + 32'(retire_q[4*tile +: 4]);
+        lane_errors[tile] <= lane_errors[tile] + 32'(lane_error_q[tile]);
       end
     end
   end

@@ -48,15 +48,15 @@ module top_requant (
   end
 
   // STAGE 1: PARTIAL PRODUCTS
-  // Each sum is multiplied by the four nibbles of the scale separately, so that a stage holds a
-  // 20 x 4 product and the carry chain of the full 20 x 16 product moves to the next stage.
+  // Each sum is multiplied by the two bytes of the scale separately, so that stage 1 holds two
+  // 20 x 8 products and the carry chain of the full 20 x 16 product is left to stage 2.
   logic               valid_1;
   logic               done_1;
   logic [2:0]         tile_1;
   logic [2:0]         lane_1;
   logic [8:0]         list_1;
   logic [4:0]         shift_1;
-  logic signed [23:0] partial_1 [4][4];
+  logic signed [27:0] partial_1 [4][2];
   logic               clock_1;
 
   npu_clock_gate u_gate_1 (
@@ -83,25 +83,22 @@ module top_requant (
   end
 
   for (genvar token = 0; token < 4; token++) begin : gen_partial
-    for (genvar nibble = 0; nibble < 4; nibble++) begin : gen_nibble
+    for (genvar half = 0; half < 2; half++) begin : gen_half
       always_ff @(posedge clock_1) begin
-        partial_1[token][nibble] <= sums[token] * $signed({1'b0, scale[4*nibble +: 4]});
+        partial_1[token][half] <= sums[token] * $signed({1'b0, scale[8*half +: 8]});
       end
     end
   end
 
-  // STAGE 2: PRODUCT AND ROUNDING
+  // STAGE 2: PRODUCT
   logic               valid_2;
   logic               done_2;
   logic [2:0]         tile_2;
   logic [2:0]         lane_2;
   logic [8:0]         list_2;
   logic [4:0]         shift_2;
-  logic signed [36:0] rounded_2 [4];
-  logic [30:0]        round_1;
+  logic signed [35:0] product_2 [4];
   logic               clock_2;
-
-  assign round_1 = (shift_1 == 5'd0) ? '0 : 31'(1) << (shift_1 - 5'd1);
 
   npu_clock_gate u_gate_2 (
     .clk         (clk),
@@ -128,28 +125,29 @@ module top_requant (
 
   for (genvar token = 0; token < 4; token++) begin : gen_product
     always_ff @(posedge clock_2) begin
-      rounded_2[token] <= 37'(partial_1[token][0])
-                        + (37'(partial_1[token][1]) <<< 4)
-                        + (37'(partial_1[token][2]) <<< 8)
-                        + (37'(partial_1[token][3]) <<< 12)
-                        + $signed({6'd0, round_1});
+      product_2[token] <= 36'(partial_1[token][0]) + (36'(partial_1[token][1]) <<< 8);
     end
   end
 
-  // STAGE 3: SHIFT AND SATURATE
+  // STAGE 3: SHIFT, ROUND AND SATURATE
+  // (x + 2^(s-1)) >>> s is computed as ((2x >>> s) + 1) >>> 1, which also holds for s = 0, so
+  // the rounding needs only an increment of the bits that survive saturation instead of a
+  // full-width adder ahead of the shift.
   for (genvar token = 0; token < 4; token++) begin : gen_saturate
-    logic signed [36:0] shifted;
+    logic signed [36:0] halves;
+    logic [9:0]         rounded;
     logic [7:0]         saturated;
 
-    assign shifted = rounded_2[token] >>> shift_2;
+    assign halves  = $signed({product_2[token], 1'b0}) >>> shift_2;
+    assign rounded = halves[9:0] + 10'd1;
 
     always_comb begin
-      if (shifted > 37'sd127) begin
+      if (halves > 37'sd254) begin
         saturated = 8'h7F;
-      end else if (shifted < -37'sd128) begin
+      end else if (halves < -37'sd257) begin
         saturated = 8'h80;
       end else begin
-        saturated = shifted[7:0];
+        saturated = rounded[8:1];
       end
     end
 
