@@ -34,8 +34,6 @@ module top_status_stage #(
 
   // Tiles 0 to 3 are the left column and tiles 4 to 7 the right, each from row 0 upwards. A tile
   // in a lower row has no bits here, so its fields stay 0 and the merged vector is built row by row.
-  // Tiles 0 to 3 are the left column and tiles 4 to 7 the right, each from row 0 upwards. A tile
-  // in a lower row has no bits here, so its fields stay 0 and the merged vector is built row by row.
   for (genvar tile = 0; tile < 8; tile++) begin : gen_tile
     localparam int TILE_ROW = tile % 4;
 
