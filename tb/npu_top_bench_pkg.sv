@@ -1500,6 +1500,16 @@ package npu_top_bench_pkg;
       send(fill_packet(MAX_BEATS));
       wait_idle();
       check_registers("after a second group at the region ends");
+
+      // Every lane ends exactly on entry 1,023 with its count met, which is no error
+      for (int t = 0; t < TILES; t++) begin
+        for (int l = 0; l < LANES; l++) build_region_case(t, l, 4);
+        send(weight_packet(t, MAX_BEATS));
+      end
+      random_activations();
+      send(fill_packet(MAX_BEATS));
+      wait_idle();
+      check_registers("after a group with every region full");
     endtask
 
     // TEST: STREAM ERRORS AND REQUANTIZATION
