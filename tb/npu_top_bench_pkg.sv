@@ -1202,6 +1202,44 @@ package npu_top_bench_pkg;
           fail($sformatf("instruction %b: %b shifted out for %b, not a 1-bit bypass", codes[i], value[16:0], pattern[16:0]));
       end
 
+      // An IR scan paused after two bits loads BYPASS
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      for (int i = 0; i < 4; i++) begin
+        tap_step(i == 1 || i == 3, 1'b1, out);
+        value[i] = out;
+        if (i == 1) begin
+          tap_step(1'b0, 1'b0, out);
+          tap_step(1'b0, 1'b0, out);
+          tap_step(1'b1, 1'b0, out);
+          tap_step(1'b0, 1'b0, out);
+        end
+      end
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_instruction_loaded = IR_BYPASS;
+      if (value[3:0] !== IR_CAPTURE) fail($sformatf("paused IR scan captured %b", value[3:0]));
+      pattern = {rng.wide(), rng.wide()};
+      tap_data(9, pattern, value);
+      if (value[0] !== 1'b0 || value[8:1] !== pattern[7:0]) fail("paused IR scan did not load BYPASS");
+
+      // An IR scan of no bits updates the capture value, which is IDCODE; a DR scan of no bits changes nothing
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_instruction_loaded = IR_IDCODE;
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_read_idcode("after IR and DR scans of no bits");
+
       // An 8-bit IR scan shows the 4-bit capture then the first four bits shifted in
       tap_step(1'b1, 1'b0, out);
       tap_step(1'b1, 1'b0, out);
