@@ -89,3 +89,9 @@ set top_supply_layer M9
 set place_density 0.45
 set place_pad 1
 set tie_fanout 16
+
+# One timing-driven reweighting, as in the tile
+set timing_overflow {30}
+
+# SI ties until the chains are stitched, one for each square of this side
+set tie_square 10.0
