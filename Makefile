@@ -4,6 +4,7 @@ PDK_ROOT ?= /opt/pdk
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT NUM_THREADS
 export FLOW_LIB := flow/lib
 
@@ -63,13 +64,20 @@ build/$(1)/3_place.odb: build/$(1)/3_place.inputs
 	  || (tail -20 build/$(1)/logs/3_place.log | cut -c1-400; exit 1)
 	@grep -E '^(cells|utilization|wns|tns|hold)' build/$(1)/3_place.rpt
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place early-$(1)
+# Picture of the placed block for the run records
+runs/$(1)_place.png: build/$(1)/3_place.odb flow/lib/image.tcl flow/lib/image.py
+	BUILD_DIR=build/$(1) STAGE=3_place SHAPES=build/$(1)/3_place.shapes $(OPENROAD_RUN) flow/lib/image.tcl \
+	  > build/$(1)/logs/3_place_image.log 2>&1
+	$(PYTHON_EXE) flow/lib/image.py build/$(1)/3_place.shapes $$@ 560
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-image early-$(1)
 $(1)-synth: build/$(1)/1_synth.rpt
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place: build/$(1)/3_place.odb
+$(1)-image: runs/$(1)_place.png
 
 early-$(1): build/$(1)/3_place.odb
-	$(SIGNOFF) run signoff/$(1).toml --early build/$(1)/3_place.odb --out build/signoff/$(1).early
+	$(SIGNOFF) run signoff/$(1).toml --early build/$(1)/3_place.odb --out build/signoff/$(1).early -j $(NUM_THREADS)
 endef
 
 $(eval $(call block_flow,npu_tile))

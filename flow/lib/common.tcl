@@ -48,7 +48,7 @@ proc read_constraints {files} {
   if {$failed} {
     error "reading [join $files]: $message"
   }
-  set warnings [regexp -all -inline -line {^.*(WARNING|ERROR) STA-.*$} $log]
+  set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA-.*$} $log]
   if {[llength $warnings]} {
     error "constraints [join $files] raise [llength $warnings] warnings:\n[join $warnings \n]"
   }

@@ -10,7 +10,7 @@ link_design $design_top
 set tie_cell TIELOx1_ASAP7_75t_[lindex $flavours 0]
 swap_scan_flops scan_en $tie_cell
 
-# One tie beside each SI pin, so the placer sees no net of thousands of pins
+# One tie beside each constant input that synthesis left on a shared tie
 repair_tie_fanout $tie_cell/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_[lindex $flavours 0]/H
 

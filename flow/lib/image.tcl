@@ -1,13 +1,31 @@
-# Picture of a stage database for the run records. Run headless with
-# QT_QPA_PLATFORM=offscreen and openroad -gui.
+# Outline, macros, cells and pins of a stage database, in um, for image.py
 read_db $::env(BUILD_DIR)/$::env(STAGE).odb
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
+proc box_um {box} {
+  global dbu
+  return [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
 
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -area $area -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE)
-exit
+set handle [open $::env(SHAPES) w]
+puts $handle "die [box_um [$block getDieArea]]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+    set kind tap
+  } elseif {[$master isSequential]} {
+    set kind flop
+  } else {
+    set kind logic
+  }
+  puts $handle "$kind [box_um [$inst getBBox]]"
+}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  puts $handle "pin [box_um [$port getBBox]]"
+}
+close $handle

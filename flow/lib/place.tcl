@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/common.tcl
+source $::env(FLOW_LIB)/scan.tcl
 
 read_stage_db 2_floorplan
 set sdc_files [list $build_dir/2_floorplan.sdc]
@@ -8,8 +9,11 @@ set_dont_use [concat {*}[lmap pattern $dont_use {get_lib_cells */$pattern}]]
 
 # GLOBAL PLACEMENT
 set start [clock seconds]
-global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+global_placement -timing_driven -timing_driven_net_reweight_overflow $timing_overflow \
+  -density $place_density -pad_left $place_pad -pad_right $place_pad
 set global_seconds [expr {[clock seconds] - $start}]
+
+split_scan_ties TIELOx1_ASAP7_75t_[lindex $flavours 0] $tie_square
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -26,6 +26,9 @@ hierarchy -check -top $design_top
 synth -top $design_top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
+# Cells take the names of the wires they drive, so registers keep their RTL names
+yosys rename -wire -suffix _reg
+
 # FLOPS
 set dont_use_args {}
 foreach pattern $dont_use {

@@ -3,7 +3,7 @@ source $::env(FLOW_LIB)/common.tcl
 # Netlist timing at SS with no wires, before any layout work
 read_lefs
 read_libs {SS}
-read_verilog $build_dir/1_synth.v.tmp
+read_verilog $build_dir/1_synth.v
 link_design $design_top
 read_constraints $::env(SDC)
 require_constrained $build_dir/1_synth.checks

@@ -20,3 +20,10 @@ set macro_halo 1.0
 # PLACEMENT
 set place_density 0.50
 set place_pad 1
+
+# One timing-driven reweighting in place of the default two halves the
+# global placement time at the same slack.
+set timing_overflow {30}
+
+# SI ties until the chains are stitched, one for each square of this side
+set tie_square 10.0
