@@ -156,8 +156,14 @@ module top_tap (
   end
 
   // START REQUEST
-  always_ff @(posedge tck) begin
-    start_request <= state == UPDATE_DR && instruction == MBIST_START && data_shift[0];
+  // Cleared with the state machine, so that a stopped tck after power-up cannot leave a
+  // start request standing at the MBIST controller.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      start_request <= 1'b0;
+    end else begin
+      start_request <= state == UPDATE_DR && instruction == MBIST_START && data_shift[0];
+    end
   end
 
   // TDO
