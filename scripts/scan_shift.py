@@ -1,0 +1,226 @@
+#!/usr/bin/env python3
+# Usage: scripts/scan_shift.py --top MODULE --chains FILE [--out DIR] NETLIST [NETLIST ...]
+#
+# Chain file, one line per chain:
+#   NAME SCAN_IN_PORT SCAN_OUT_PORT ELEMENT ...
+# Each ELEMENT is INSTANCE:FLAG for a scan flop, in shift order from the scan
+# input, or BLOCK*LENGTH:FLAG for a hardened block's chain of LENGTH flops.
+# FLAG is 1 when the data is inverted between the element's scan input and the
+# next element's scan input (or the scan-out port), so a flop whose QN drives
+# the next SI has 1. An inversion between the scan-in port and the first flop
+# is counted in the first element's flag. Lines starting with # are comments.
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import sim_models
+
+PERIOD_NS = 10.0
+MARGIN = 96                                  # shift cycles beyond the longest chain
+
+
+def fail(message):
+    print(f"FAIL scan_shift: {message}")
+    sys.exit(1)
+
+
+# CHAIN FILE
+def read_chains(path):
+    chains = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) < 4:
+                fail(f"{path}:{number}: a chain needs a name, two ports and at least one element")
+            length, parity, elements = 0, 0, []
+            for field in fields[3:]:
+                match = re.fullmatch(r"(\S+?)(?:\*(\d+))?:([01])", field)
+                if not match:
+                    fail(f"{path}:{number}: cannot read element '{field}'")
+                count = int(match.group(2)) if match.group(2) else 1
+                length += count
+                parity ^= int(match.group(3))
+                elements.append((match.group(1), match.group(2) is not None))
+            chains.append({"name": fields[0], "in": fields[1], "out": fields[2], "length": length,
+                           "parity": parity, "elements": elements})
+    if not chains:
+        fail(f"{path} describes no chain")
+    return chains
+
+
+# NETLIST
+def read_netlists(paths, top):
+    instances = {}
+    ports = None
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
+            if match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+                instances[match.group(2).lstrip("\\")] = match.group(1)
+        header = re.search(rf"^module\s+{top}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+        if header:
+            ports = {}
+            for kind, msb, lsb, names in re.findall(
+                    r"^\s*(input|output)\s*(?:wire\s*)?(?:\[(\d+):(\d+)\])?\s*([^;]+);", header.group(2), re.M):
+                for name in names.replace(" ", "").split(","):
+                    ports[name] = (kind, int(msb) if msb else None, int(lsb) if lsb else None)
+    if ports is None:
+        fail(f"no module {top} in {' '.join(paths)}")
+    return instances, ports
+
+
+def bit_of(port, ports):
+    match = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", port)
+    if not match or match.group(1) not in ports:
+        fail(f"port {port} is not a port of the top")
+    return match.group(1) + (f"[{match.group(2)}]" if match.group(2) else "")
+
+
+# BENCH
+# Every chain shifts its own random sequence at once, with each clock port on
+# one 100 MHz clock. Inputs are changed at the falling edge, and scan outputs
+# are printed just before each rising edge.
+def write_bench(path, top, ports, chains, clocks, held, cycles, seed):
+    generator = random.Random(seed)
+    patterns = ["".join(generator.choice("01") for _ in range(cycles)) for _ in chains]
+    lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
+    for name, (kind, msb, lsb) in ports.items():
+        width = f"[{msb}:{lsb}] " if msb is not None else ""
+        lines.append(f"  {'reg' if kind == 'input' else 'wire'} {width}{name};")
+    lines.append(f"  {top} dut ({', '.join(f'.{name}({name})' for name in ports)});")
+    lines.append(f"  reg [{cycles - 1}:0] pattern [{len(chains)}];")
+    lines.append("  integer cycle;")
+    lines.append("  initial begin")
+    for name, (kind, msb, lsb) in ports.items():
+        if kind == "input":
+            value = held.get(name, "0")
+            lines.append(f"    {name} = {value};" if name not in clocks else f"    {name} = 1'b0;")
+    for index, pattern in enumerate(patterns):
+        lines.append(f"    pattern[{index}] = {cycles}'b{pattern[::-1]};")
+    lines.append(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin")
+    for index, chain in enumerate(chains):
+        lines.append(f"      {chain['in']} = pattern[{index}][cycle];")
+    lines.append(f"      #{PERIOD_NS / 2 - 0.1:.1f};")
+    outputs = ", ".join(chain["out"] for chain in reversed(chains))
+    lines.append(f'      $display("out %0d %b", cycle, {{{outputs}}});')
+    lines.append("      #0.1;")
+    lines.append(f"      {{{', '.join(clocks)}}} = {{{len(clocks)}{{1'b1}}}};")
+    lines.append(f"      #{PERIOD_NS / 2:.1f};")
+    lines.append(f"      {{{', '.join(clocks)}}} = {{{len(clocks)}{{1'b0}}}};")
+    lines.append("    end")
+    lines.append('    $display("SHIFT DONE");')
+    lines.append("    $finish;")
+    lines.append("  end")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return patterns
+
+
+# ANALYSIS
+# The delay and polarity at which a chain's scan output repeats its pattern
+def match_delay(pattern, seen, cycles):
+    for delay in range(0, cycles - 32):
+        for polarity in (0, 1):
+            if all(seen[t] == str(int(pattern[t - delay]) ^ polarity) for t in range(delay, cycles)):
+                return delay, polarity
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--out", default="build/checks/scan_shift")
+    parser.add_argument("--clock", action="append", default=None, help="clock ports, default clk and reg_clk")
+    parser.add_argument("--hold", action="append", default=[],
+                        help="PORT=VALUE held through the run, in addition to scan_en, test_mode and the resets")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("netlists", nargs="+")
+    arguments = parser.parse_args()
+
+    for path in [arguments.chains] + arguments.netlists:
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+    chains = read_chains(arguments.chains)
+    instances, ports = read_netlists(arguments.netlists, arguments.top)
+
+    # Chain elements against the netlist
+    for chain in chains:
+        chain["in"] = bit_of(chain["in"], ports)
+        chain["out"] = bit_of(chain["out"], ports)
+        for name, is_block in chain["elements"]:
+            cell = instances.get(name)
+            if cell is None:
+                fail(f"{chain['name']}: no instance {name} in the netlist")
+            if not is_block and not cell.startswith("SDF"):
+                fail(f"{chain['name']}: {name} is a {cell}, not a scan flop")
+
+    clocks = [name for name in (arguments.clock or ["clk", "reg_clk"]) if name in ports]
+    if not clocks:
+        fail("none of the clock ports is a port of the top")
+    held = {"scan_en": "1'b1", "test_mode": "1'b1", "rst_n": "1'b1", "reg_rst_n": "1'b1", "trst_n": "1'b1"}
+    for item in arguments.hold:
+        name, _, value = item.partition("=")
+        held[name] = value
+    held = {name: value for name, value in held.items() if name in ports}
+    if "scan_en" not in held:
+        fail("the top has no scan_en port")
+
+    # Build and run
+    os.makedirs(arguments.out, exist_ok=True)
+    models = os.path.join(arguments.out, "models")
+    os.makedirs(models, exist_ok=True)
+    sim_models.write_srams(models)
+    sim_models.write_cells(models, ["L", "R", "SL"])
+    cycles = max(chain["length"] for chain in chains) + MARGIN
+    bench = os.path.join(arguments.out, "scan_shift_tb.sv")
+    patterns = write_bench(bench, arguments.top, ports, chains, clocks, held, cycles, arguments.seed)
+    image = os.path.join(arguments.out, "scan_shift.vvp")
+    sources = sorted(os.path.join(models, name) for name in os.listdir(models)) + arguments.netlists + [bench]
+    build = subprocess.run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", image] + sources,
+                           stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if build.returncode != 0:
+        print("\n".join(line for line in build.stdout.splitlines() if "error" in line.lower())[:3000])
+        fail("the bench does not build")
+    run = subprocess.run(["vvp", "-n", image], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(os.path.join(arguments.out, "run.log"), "w") as handle:
+        handle.write(run.stdout)
+    rows = re.findall(r"^out (\d+) ([01xz]+)$", run.stdout, re.M)
+    if "SHIFT DONE" not in run.stdout or len(rows) != cycles:
+        fail(f"the run printed {len(rows)} of {cycles} cycles, see {arguments.out}/run.log")
+
+    # Each chain's output against its own pattern
+    faults = []
+    for index, chain in enumerate(chains):
+        seen = "".join(row[1][-1 - index] for row in rows)
+        found = match_delay(patterns[index], seen, cycles)
+        expected = f"{chain['length']} cycles, {'inverted' if chain['parity'] else 'true'}"
+        if found is None:
+            unknown = sum(1 for value in seen[chain["length"]:] if value in "xz")
+            faults.append(f"{chain['name']} is broken: {chain['out']} follows no shifted pattern "
+                          f"({unknown} unknown cycles after {chain['length']})")
+            continue
+        delay, polarity = found
+        print(f"{chain['name']}: {chain['in']} to {chain['out']} in {delay} cycles, "
+              f"{'inverted' if polarity else 'true'} (described {expected})")
+        if delay != chain["length"]:
+            faults.append(f"{chain['name']} shifts in {delay} cycles, the description has {chain['length']} flops")
+        elif polarity != chain["parity"]:
+            faults.append(f"{chain['name']} comes out {'inverted' if polarity else 'true'}, "
+                          f"the description's flags give {'inverted' if chain['parity'] else 'true'}")
+    print(f"scan_shift: {len(chains)} chains, {sum(chain['length'] for chain in chains)} flops, {cycles} shift cycles")
+    for fault in faults:
+        print(f"FAIL scan_shift: {fault}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
