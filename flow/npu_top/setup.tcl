@@ -90,8 +90,9 @@ set place_density 0.45
 set place_pad 1
 set tie_fanout 16
 
-# One timing-driven reweighting, as in the tile
-set timing_overflow {30}
+# Two timing-driven reweightings, the last one late. With a single one at 30% overflow the drain
+# merge stages spread along the spine and their select fan-out missed by 247 ps at SS.
+set timing_overflow {64 20}
 
 # SI ties until the chains are stitched, one for each square of this side
 set tie_square 10.0

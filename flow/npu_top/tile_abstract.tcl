@@ -48,7 +48,37 @@ rename tile_set_driving_cell set_driving_cell
 rename tile_set_case_analysis set_case_analysis
 
 # VIEWS
-write_timing_model -library_name ${design_top}_$role -cell_name $design_top $out_dir/${design_top}_$role.lib
+set lib_file $out_dir/${design_top}_$role.lib
+write_timing_model -library_name ${design_top}_$role -cell_name $design_top $lib_file
+
+# Before the tile's clock tree is built, its clock gates drive whole register groups unbuffered, so the
+# clock-tree-path arcs of clk read 0.13 to 3 ns. With ideal clocks the top subtracts them from every
+# arc of the tile, which made tile outputs arrive 3 ns early. They are dropped from such views.
+if {!$::clock_tree_built} {
+  set handle [open $lib_file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {$depth == 0 && [string trim $line] ne "timing() \{"} {
+      lappend kept $line
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      if {![string match *clock_tree_path* [join $group]]} {
+        lappend kept {*}$group
+      }
+      set group {}
+    }
+  }
+  set handle [open $lib_file w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+}
 if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
 }
