@@ -129,27 +129,29 @@ proc require_power_grid {{stage placed}} {
 }
 
 # REPORTS
-# Setup is judged at SS and hold at FF; the figures are in ps.
-proc timing_figures {} {
+# Setup at the first corner (SS) and hold at the last (FF), in ps
+proc timing_figures {corners} {
+  set slow [sta::find_scene [lindex $corners 0]]
+  set fast [sta::find_scene [lindex $corners end]]
   return [list \
-    wns [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    hold_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]]]
 }
 
 proc report_block_timing {report corners} {
+  set slow [lindex $corners 0]
+  set fast [lindex $corners end]
   set handle [open $report a]
-  dict for {key value} [timing_figures] {
+  dict for {key value} [timing_figures $corners] {
     puts $handle [format "%s %.1f" $key $value]
   }
   close $handle
-  foreach corner $corners {
-    report_checks -scenes $corner -path_delay max -group_path_count 10 -format end >> $report
-    report_checks -scenes $corner -path_delay min -group_path_count 10 -format end >> $report
-  }
-  report_checks -scenes [lindex $corners 0] -path_delay max -fields {slew cap fanout} -digits 1 >> $report
-  report_checks -scenes [lindex $corners end] -path_delay min -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -scenes $slow -path_delay max -group_path_count 12 -format summary >> $report
+  report_checks -scenes $fast -path_delay min -group_path_count 6 -format summary >> $report
+  report_checks -scenes $slow -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -scenes $fast -path_delay min -fields {slew cap fanout} -digits 1 >> $report
 }
 
 # Cell and macro area over the core, as report_design_area gives it
