@@ -5,8 +5,9 @@ set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 suppress_message STA 1212
 
-# The kit's RVT FF SIMPLE library is a later release than its SS one, with a
-# few more arcs on XOR and half-adder cells; the SS arcs are the ones timed.
+# The kit's RVT FF SIMPLE library is a later release than its SS one and adds
+# a non-unate arc to its XOR and half-adder cells. The unate arcs that both
+# corners share are the ones timed.
 suppress_message STA 1111
 
 # VIEWS

@@ -1,4 +1,3 @@
-"""Picture of a placed block from the shapes that image.tcl writes."""
 import sys
 
 import klayout.db as kdb

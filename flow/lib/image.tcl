@@ -1,4 +1,3 @@
-# Outline, macros, cells and pins of a stage database, in um, for image.py
 read_db $::env(BUILD_DIR)/$::env(STAGE).odb
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -9,6 +8,7 @@ proc box_um {box} {
     [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
 }
 
+# Outline, macros, cells and pins in um, one rectangle a line
 set handle [open $::env(SHAPES) w]
 puts $handle "die [box_um [$block getDieArea]]"
 foreach inst [$block getInsts] {

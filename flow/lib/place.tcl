@@ -37,7 +37,11 @@ puts $handle "repair_design_s $repair_seconds"
 puts $handle "placement_s $place_seconds"
 close $handle
 report_area $report
-report_cell_mix $report
+set slvt_share [report_cell_mix $report]
 report_block_timing $report {ss ff}
+
+if {$slvt_share > $max_slvt_share} {
+  error [format "SLVT is %.1f%% of the cells, above %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $max_slvt_share}]]
+}
 
 write_stage 3_place $sdc_files

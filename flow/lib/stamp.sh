@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# stamp.sh STAMP [TEXT...] -- [FILE...]
-# Rewrites STAMP only when the text or the content of a file has changed, so
-# make reruns a stage on new content and never on new dates alone.
 set -euo pipefail
 stamp=$1
 shift
@@ -12,7 +9,9 @@ mkdir -p "$(dirname "$stamp")"
     echo "$1"
     shift
   done
-  [ $# -gt 0 ] && shift
+  if [ $# -gt 0 ]; then
+    shift
+  fi
   for file in "$@"; do
     if [ ! -f "$file" ]; then
       echo "stamp: $file is missing" >&2
@@ -24,6 +23,8 @@ mkdir -p "$(dirname "$stamp")"
   fi
 } > "$stamp.tmp"
 
+# The stamp is rewritten only when the text or a file's content has changed,
+# so make reruns a stage on new content and never on new dates alone.
 if cmp -s "$stamp.tmp" "$stamp"; then
   rm -f "$stamp.tmp"
 else

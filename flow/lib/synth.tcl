@@ -44,6 +44,7 @@ set sdc_text [read [open [lindex $::env(SDC) 0]]]
 if {![regexp {create_clock\s[^\n]*-period\s+([0-9.]+)} $sdc_text -> period]} {
   error "no clock period found in [lindex $::env(SDC) 0]"
 }
+# Driver and load for abc's delay model, about four small buffer inputs
 set constr $out_dir/abc.constr
 set handle [open $constr w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary"

@@ -8,6 +8,14 @@ proc snap {value origin step} {
   return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
 
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value origin step} {
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
+}
+
 proc bus_index {name} {
   return [expr {[regexp {\[([0-9]+)\]$} $name -> index] ? $index : -1}]
 }
@@ -28,24 +36,24 @@ set buffer_height 84.0
 set port_band 8.1
 
 set y_bottom $core_y0
-set y_lower [snap [expr {$core_y0 + $bank_height + 0.1}] $core_y0 $row_height]
-set y_top [expr {[snap [expr {$core_y1 - $bank_height - 0.13}] $core_y0 $row_height]}]
-set y_upper [expr {[snap [expr {$y_top - $bank_height - 0.13}] $core_y0 $row_height]}]
-set y_buffer_top [expr {[snap [expr {$core_y1 - $buffer_height - 0.13}] $core_y0 $row_height]}]
+set y_lower [snap_up [expr {$core_y0 + $bank_height}] $core_y0 $row_height]
+set y_top [snap_down [expr {$core_y1 - $bank_height}] $core_y0 $row_height]
+set y_upper [snap_down [expr {$y_top - $bank_height}] $core_y0 $row_height]
+set y_buffer_top [snap_down [expr {$core_y1 - $buffer_height}] $core_y0 $row_height]
 
 set x_west [snap [expr {$core_x0 + $port_band}] $core_x0 $site_width]
-set x_buffer_east [expr {floor(($core_x1 - $buffer_width - $core_x0) / $site_width) * $site_width + $core_x0}]
-set channel_buffers 11.88
+set x_buffer_east [snap_down [expr {$core_x1 - $buffer_width}] $core_x0 $site_width]
+set channel_buffers 11.664
 set x_buffer_west [snap [expr {$x_buffer_east - $channel_buffers - $buffer_width}] $core_x0 $site_width]
-set x_east [expr {floor(($x_buffer_west - $bank_width - $core_x0) / $site_width) * $site_width + $core_x0}]
+set x_east [snap_down [expr {$x_buffer_west - $bank_width}] $core_x0 $site_width]
 
 # Channels A, B and C split what the row pairs leave between the columns
 set pin_west [expr {$x_west + $bank_width}]
 set channel_row [expr {($x_east - $pin_west - 4 * $bank_width) / 3}]
 set x_pair1 [snap [expr {$pin_west + $channel_row}] $core_x0 $site_width]
-set x_pair1_back [expr {ceil(($x_pair1 + $bank_width - $core_x0) / $site_width) * $site_width + $core_x0}]
+set x_pair1_back [snap_up [expr {$x_pair1 + $bank_width}] $core_x0 $site_width]
 set x_pair2 [snap [expr {$x_pair1_back + $bank_width + $channel_row}] $core_x0 $site_width]
-set x_pair2_back [expr {ceil(($x_pair2 + $bank_width - $core_x0) / $site_width) * $site_width + $core_x0}]
+set x_pair2_back [snap_up [expr {$x_pair2 + $bank_width}] $core_x0 $site_width]
 
 # Banks 0 to 7 (in_data[255:0]) in the south half, banks 8 to 15 in the
 # north half, so each bank sits on the side of the port band where its
@@ -111,17 +119,22 @@ dict for {group names} $groups {
   }}} $names]
 }
 
+proc place_west_pin {name y} {
+  place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.24 0.024} -force_to_die_boundary
+}
+
+# Pins on M4 tracks, 0.24 um apart, with 0.96 um between groups
 set pin_pitch 0.24
 set group_gap 0.96
 set y_clock [snap [expr {($core_y0 + $core_y1) / 2}] 0.012 0.048]
-place_pin -pin_name clk -layer M4 -location [list 0 $y_clock] -pin_size {0.24 0.024} -force_to_die_boundary
+place_west_pin clk $y_clock
 
 set y $y_clock
 foreach group {control data_low mbist scan} {
   set y [expr {$y - $group_gap + $pin_pitch}]
   foreach name [lreverse [dict get $groups $group]] {
     set y [expr {$y - $pin_pitch}]
-    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.24 0.024} -force_to_die_boundary
+    place_west_pin $name $y
   }
 }
 set y_lowest $y
@@ -131,7 +144,7 @@ foreach group {data_high drain} {
   set y [expr {$y + $group_gap - $pin_pitch}]
   foreach name [dict get $groups $group] {
     set y [expr {$y + $pin_pitch}]
-    place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.24 0.024} -force_to_die_boundary
+    place_west_pin $name $y
   }
 }
 if {$y_lowest < $core_y0 || $y > $core_y1} {
