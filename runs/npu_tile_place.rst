@@ -50,10 +50,10 @@ its write-data pins::
 Decisions
 ---------
 
-- Partial blockages of 40% over the SRAM pin channels made detailed placement fail
-  (``[ERROR DPL-0036] Detailed placement failed`` after 870 s, on 1,750 cells), because the
-  legalizer treats a partial blockage as a hard one. The channels are 11 um wide, so we dropped
-  the blockages and keep only the 1 um row halo around every macro.
+- An earlier version of the floorplan had partial blockages of 40% over the SRAM pin channels,
+  and detailed placement failed (``[ERROR DPL-0036] Detailed placement failed`` after 870 s, on
+  1,750 cells), because the legalizer treats a partial blockage as a hard one. The channels are
+  11 um wide, so we dropped the blockages and keep only the 1 um row halo around every macro.
 - One tie per SI pin (``repair_tie_fanout``) gave 4,117 tie cells, 12% of the cells and 1.2 points
   of utilization. The SI pins now share a dont_touch tie net through global placement, and then
   get one tie for each 10 um square (173 ties).
