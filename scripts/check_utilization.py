@@ -5,11 +5,10 @@ import sys
 
 import odb
 
-# The tile outline was derived for 52%, and the band is five points either
-# way. Below 47% the outline is larger than the logic needs. Above 57% the 7
-# to 10 points that the clock tree and repair add later leave the tile too
-# full to route the crossbar through the macro channels.
-BAND_PCT = (47.0, 57.0)
+# The specification puts the tile at 52%. Two points either way cover the
+# rounding of the outline to the site and row grid and the buffers that the
+# clock tree and repair add; anything further means the outline is wrong.
+BAND_PCT = (50.0, 54.0)
 LEFT_OUT = ("CORE_SPACER", "ENDCAP")
 
 

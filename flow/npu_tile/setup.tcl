@@ -11,9 +11,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFLQN* SDF* ICG* DHL* DL
 set abc_script speed
 
 # FLOORPLAN
-# 139 x 208 um outline (1:1.5). Rows are 0.27 um, sites 0.054 um.
-set die_area {0 0 139.32 208.44}
-set core_area {1.08 1.08 138.24 207.36}
+# 145.8 x 218.7 um outline (1:1.5), which puts the placed cells and macros
+# (16,061 um2) at 52% of the core. Rows are 0.27 um, sites 0.054 um.
+set die_area {0 0 145.8 218.7}
+set core_area {1.08 1.08 144.72 217.62}
 set tap_distance 25
 set macro_halo 1.0
 

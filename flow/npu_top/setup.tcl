@@ -37,8 +37,8 @@ set abc_script speed
 # Tiles in two columns of four either side of the spine, row 0 at the south band. Every size is a
 # multiple of the 0.054 um site and the 0.27 um row, so the tiles sit on the row grid. The core keeps
 # its outer rails a little inside the die.
-set tile_width 139.32
-set tile_height 208.44
+set tile_width 145.8
+set tile_height 218.7
 set tile_rows 4
 set edge_margin 6.048
 set north_margin 6.21
