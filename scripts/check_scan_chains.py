@@ -43,38 +43,40 @@ def port_index(name, prefix):
 # TRACING
 # From a net, through repeaters and lockup latches, to the next scan flop's
 # SI, a block's scan input or a scan-out port. Returns the elements reached
-# and, for each net passed, its scan loads and whether it has other loads.
-def follow(net):
+# and, for each net passed, its scan loads and whether it has other loads. A
+# repeater is on the chain only if a scan element lies behind it.
+def follow(net, visited=None):
+    visited = set() if visited is None else visited
+    visited.add(net.getName())
     reached, nets = [], []
-    pending = [net]
-    while pending:
-        net = pending.pop()
-        scan_loads, functional = [], False
-        for term in net.getITerms():
-            if not term.isInputSignal():
-                continue
-            inst, pin = term.getInst(), term.getMTerm().getName()
-            master = inst.getMaster()
-            pins = repeater(master)
-            if is_scan_flop(master) and pin == "SI":
-                reached.append(("flop", inst))
-            elif master.isBlock() and port_index(pin, "scan_in") is not None:
-                reached.append(("block", inst, port_index(pin, "scan_in")))
-            elif pins and pin == pins[0]:
-                following = inst.findITerm(pins[1]).getNet()
-                if following is None:
-                    reached.append(("open", inst))
-                else:
-                    pending.append(following)
-            else:
+    scan_loads, functional = [], False
+    for term in net.getITerms():
+        if not term.isInputSignal():
+            continue
+        inst, pin = term.getInst(), term.getMTerm().getName()
+        master = inst.getMaster()
+        pins = repeater(master)
+        if is_scan_flop(master) and pin == "SI":
+            reached.append(("flop", inst))
+        elif master.isBlock() and port_index(pin, "scan_in") is not None:
+            reached.append(("block", inst, port_index(pin, "scan_in")))
+        elif pins and pin == pins[0] and inst.findITerm(pins[1]).getNet() is not None and \
+                inst.findITerm(pins[1]).getNet().getName() not in visited:
+            behind, passed = follow(inst.findITerm(pins[1]).getNet(), visited)
+            if not behind:
                 functional = True
                 continue
+            reached += behind
+            nets += passed
+        else:
+            functional = True
+            continue
+        scan_loads.append(term)
+    for term in net.getBTerms():
+        if term.getIoType() == "OUTPUT" and port_index(term.getName(), "scan_out") is not None:
+            reached.append(("port", term))
             scan_loads.append(term)
-        for term in net.getBTerms():
-            if term.getIoType() == "OUTPUT" and port_index(term.getName(), "scan_out") is not None:
-                reached.append(("port", term))
-                scan_loads.append(term)
-        nets.append((net, scan_loads, functional))
+    nets.append((net, scan_loads, functional))
     return reached, nets
 
 
@@ -94,8 +96,6 @@ def trace(block, start):
         kind, element = reached[0][0], reached[0][1]
         if kind == "port":
             return flops, nets, blocks, element.getName()
-        if kind == "open":
-            return flops, nets, blocks, f"an open output of {element.getName()}"
         if kind == "block":
             blocks.append(element.getName())
             net = element.findITerm(f"scan_out[{reached[0][2]}]").getNet()

@@ -8,7 +8,9 @@
 # FLAG is 1 when the data is inverted between the element's scan input and the
 # next element's scan input (or the scan-out port), so a flop whose QN drives
 # the next SI has 1. An inversion between the scan-in port and the first flop
-# is counted in the first element's flag. Lines starting with # are comments.
+# is counted in the first element's flag. Backslashes in instance names are
+# ignored, so names may be given as the netlist or the database writes them.
+# Lines starting with # are comments.
 import argparse
 import os
 import random
@@ -46,7 +48,7 @@ def read_chains(path):
                 count = int(match.group(2)) if match.group(2) else 1
                 length += count
                 parity ^= int(match.group(3))
-                elements.append((match.group(1), match.group(2) is not None))
+                elements.append((match.group(1).replace("\\", ""), match.group(2) is not None))
             chains.append({"name": fields[0], "in": fields[1], "out": fields[2], "length": length,
                            "parity": parity, "elements": elements})
     if not chains:
@@ -63,7 +65,7 @@ def read_netlists(paths, top):
             text = handle.read()
         for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
             if match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
-                instances[match.group(2).lstrip("\\")] = match.group(1)
+                instances[match.group(2).replace("\\", "")] = match.group(1)
         header = re.search(rf"^module\s+{top}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
         if header:
             ports = {}
