@@ -13,9 +13,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667}
+    {
+      "port": "clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "npu_top_tb",
     "instance": "dut.u_tile0",
@@ -40,7 +48,9 @@
       "tb/npu_top_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/model_vectors.hex"],
+    "data": [
+      "tests/cases/model_vectors.hex"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
@@ -60,9 +70,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/npu_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": null,
-  "goal": {"figure": "bench_tile_entries_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/npu_tile/setup.tcl",
+    "sdc": [
+      "constraints/npu_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_entries_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -27,20 +27,51 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "npu_top_tb",
-    "files": ["tb/npu_tb_pkg.sv", "tb/npu_top_if.sv", "tb/npu_top_bench_pkg.sv", "tb/npu_top_tb.sv"],
+    "files": [
+      "tb/npu_tb_pkg.sv",
+      "tb/npu_top_if.sv",
+      "tb/npu_top_bench_pkg.sv",
+      "tb/npu_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/model_vectors.hex"],
+    "data": [
+      "tests/cases/model_vectors.hex"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
@@ -60,9 +91,24 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/npu_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x128", "npu_tile"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "npu_tile"
+  ],
   "platform": "asap7",
-  "flow": null,
-  "goal": {"figure": "bench_tile_entries_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/npu_top/setup.tcl",
+    "sdc": [
+      "constraints/npu_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_entries_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

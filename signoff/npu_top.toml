@@ -14,3 +14,23 @@ name = "npu_tile"
 lef = "build/npu_tile/abstract/npu_tile.lef"
 gds = "build/npu_tile/final/npu_tile.gds"
 lib = { slow = "build/npu_tile/abstract/npu_tile_slow.lib", typical = "build/npu_tile/abstract/npu_tile_typical.lib", fast = "build/npu_tile/abstract/npu_tile_fast.lib" }
+
+[files]
+synth = "build/npu_top/1_synth.v"
+odb = "build/npu_top/3_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/npu_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/npu_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/npu_top/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/npu_top/mbist.sdc"]
