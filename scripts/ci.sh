@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${NUM_THREADS:-4}
+jobs=${SIGNOFF_JOBS:-12}
 passed=0
 failed=0
 failures=()
@@ -38,15 +39,18 @@ for tool in signoff yosys openroad verilator iverilog klayout python3; do
 done
 
 # FUNCTION
-step top-function signoff run signoff/npu_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_npu_top
-step tile-function signoff run signoff/npu_tile.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_npu_tile
+step top-function signoff run signoff/npu_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_npu_top
+step tile-function signoff run signoff/npu_tile.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci_npu_tile
 step model python3 model/npu_model.py --self-test
 
 # LAYOUT
 step tile-place make ci-flow NUM_THREADS="$threads"
 step floorplan python3 scripts/check_floorplan.py --tile build/npu_tile/3_place.odb
 step tile-early make early-npu_tile NUM_THREADS="$threads"
-step top-early make early-npu_top NUM_THREADS="$threads"
+
+# The top is judged on its synthesized netlist, with the placed tile's views.
+step top-synth make npu_top-synth NUM_THREADS="$threads"
+step top-early signoff run signoff/npu_top.toml --early build/npu_top/1_synth.v -j "$threads" --out build/signoff/npu_top.early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
