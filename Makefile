@@ -97,4 +97,5 @@ ci:
 
 FORCE:
 
+-include flow/lib/backend.mk
 -include flow/npu_top/rules.mk

@@ -1,0 +1,21 @@
+# BACK END
+# Scan stitching, clock tree, global and detailed routing, and the final
+# views. Each stage reads the previous stage's database from build/$(1)/.
+define block_backend
+$(1)_flow_sdc ?= constraints/$(1)/flow.sdc
+$(1)_backend_env = $$($(1)_env) SDC="$$($(1)_flow_sdc)"
+
+build/$(1)/4_scan.inputs: build/$(1)/3_place.odb FORCE
+	@$(STAMP) $$@ "$(TOOLS)" "$(FLOW_HOME)" "NUM_THREADS=$(NUM_THREADS)" -- build/$(1)/3_place.odb \
+	  $$($(1)_flow_sdc) $$($(1)_sdc) $$($(1)_common) flow/lib/scan_stitch.tcl
+
+build/$(1)/4_scan.odb: build/$(1)/4_scan.inputs
+	$$($(1)_backend_env) $(OPENROAD_RUN) flow/lib/scan_stitch.tcl > build/$(1)/logs/4_scan.log 2>&1 \
+	  || (tail -20 build/$(1)/logs/4_scan.log | cut -c1-400; exit 1)
+	@grep -E '^(chain|cells|utilization|wns|tns|hold)' build/$(1)/4_scan.rpt
+
+.PHONY: $(1)-scan
+$(1)-scan: build/$(1)/4_scan.odb
+endef
+
+$(eval $(call block_backend,npu_tile))
