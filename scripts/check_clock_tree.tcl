@@ -66,9 +66,13 @@ if {$spef ne ""} {
   read_spef $spef
   set parasitics "SPEF $spef"
 } else {
+  # Clock wires are estimated on the layer that the tree is routed on, as in
+  # the flow, since the platform's clock default of 51 ohm/um is far higher.
   source $platform_dir/setRC.tcl
+  set clock_layer [setting CLOCK_WIRE_LAYER M5]
+  set_wire_rc -clock -layer $clock_layer
   estimate_parasitics -placement
-  set parasitics "placement estimate"
+  set parasitics "placement estimate, clock wires on $clock_layer"
 }
 
 # SINKS
@@ -113,6 +117,13 @@ if {$level eq "npu_tile"} {
   set insertion [lindex $latest 0]
   set skew [expr {$insertion - [lindex $earliest 0]}]
   puts [format "npu_tile: %d registers, %d macro pins, %s" [llength $register_arrivals] [llength $macro_arrivals] $parasitics]
+  foreach kind {register macro} {
+    set arrivals [set ${kind}_arrivals]
+    if {[llength $arrivals]} {
+      lassign [spread $arrivals] first last
+      puts [format "npu_tile: %s clock pins %.1f to %.1f ps" $kind [lindex $first 0] [lindex $last 0]]
+    }
+  }
   puts [format "npu_tile: insertion %.1f to %.1f ps, skew %.1f ps (latest %s, earliest %s)" \
     [lindex $earliest 0] $insertion $skew [lindex $latest 1] [lindex $earliest 1]]
   puts $figures [format "tile_insertion_ps %.1f %.1f" [lindex $earliest 0] $insertion]
