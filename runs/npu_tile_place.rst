@@ -29,6 +29,28 @@ The utilization is above the 52% that the outline was drawn for, because the cel
 um2 against the 3,750 um2 estimate. The outline stays at 139.32 x 208.44 um, since it is
 inside the floorplan check's window and the tile's neighbours in the top are placed to it.
 
+Outline for 52%
+---------------
+
+The run above filled 57% of the 139.32 x 208.44 um core. The specification puts the tile at 52%, so
+the outline was redrawn at 145.8 x 218.7 um (still 1:1.5, on the site and row grid) and the tile was
+placed again at ``NUM_THREADS=4``. The macro and pin placement scripts take their positions from the
+core, so nothing else changed.
+
+=============================  ==================  ==================
+Figure                         139.32 x 208.44 um  145.8 x 218.7 um
+=============================  ==================  ==================
+Utilization of the core        57%                 52%
+Placed cells                   28,305              28,272
+WNS, TNS at SS (func)          +46.7 ps, 0         +49.3 ps, 0
+Hold WNS at FF, before repair  -1.1 ps             -1.3 ps
+Global placement time          339 s               406 s
+=============================  ==================  ==================
+
+The worst setup paths are now the MBIST mode register into the weight-buffer write data, and a lane's
+entry counter into its bank-request register, both about +50 ps. The excerpt in
+``npu_tile_place.rpt`` and the picture are from this run.
+
 Worst paths
 -----------
 
