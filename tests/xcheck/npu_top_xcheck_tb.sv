@@ -132,8 +132,8 @@ module npu_top_xcheck_tb;
 
 `ifdef RTL_PROBES
   // With TCK stopped the TAP state, the instruction and the MBIST start strobe are only visible
-  // inside the RTL. An unknown start strobe is a failure even where the RTL's if statements take it
-  // as 0, because a netlist propagates it into the sequencer.
+  // inside the RTL. An unknown start strobe fails even where the RTL's if statements take it as 0,
+  // because a netlist can carry it into the sequencer.
   int start_cycles = 0;
 
   always @(posedge clk) begin
