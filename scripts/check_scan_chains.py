@@ -175,10 +175,13 @@ if off_chain:
 lengths = [len(flops) for _, flops, _, _ in chains]
 mean = sum(lengths) / len(lengths)
 print(f"{name}: {len(chains)} chains of {', '.join(map(str, lengths))} flops, mean {mean:.1f}")
+scan_blocks = sorted(inst.getName() for inst in block.getInsts() if inst.isBlock() and inst.findITerm("scan_in[0]"))
+if scan_blocks:
+    print(f"{name}: {len(scan_blocks)} blocks with scan ports ({' '.join(scan_blocks)})")
 for index, flops, _, blocks in chains:
     deviation = 100.0 * (len(flops) - mean) / mean if mean else 100.0
-    if blocks:
-        print(f"{name}: chain {index} passes {len(blocks)} blocks ({' '.join(blocks)})")
+    if sorted(blocks) != scan_blocks:
+        faults.append(f"chain {index} passes {len(blocks)} of the {len(scan_blocks)} blocks with scan ports")
     if abs(deviation) > MAX_IMBALANCE_PCT:
         faults.append(f"chain {index} has {len(flops)} flops, {deviation:+.1f}% from the mean, limit {MAX_IMBALANCE_PCT:g}%")
 
