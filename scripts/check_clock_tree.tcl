@@ -1,7 +1,3 @@
-# Usage: CLOCK_DB=DB [SPEF=FILE] [SDC=FILE] [TILE_INSERTION="MIN MAX" or FILE] [FIGURES=FILE]
-#        openroad -no_init -exit scripts/check_clock_tree.tcl
-# Late arrivals of the core clock at the slow corner, in ps.
-
 set max_tile_insertion 350.0
 set max_insertion 595.0
 set max_skew 100.0
@@ -19,6 +15,9 @@ proc setting {name {default ""}} {
 }
 
 # DATABASE AND VIEWS
+# Settings come from the environment: CLOCK_DB, and optionally SPEF, SDC,
+# CLOCK_WIRE_LAYER, FIGURES (a file for the figures) and, for the top,
+# TILE_INSERTION ("MIN MAX" in ps, or the FIGURES file of a tile run).
 set db_file [setting CLOCK_DB]
 if {$db_file eq "" || ![file isfile $db_file]} {
   fail "no clock-tree database: '$db_file' is missing"
@@ -111,7 +110,8 @@ set faults {}
 set figures [open [setting FIGURES /dev/null] w]
 
 # TILE
-# Every flop and SRAM clock pin from the tile's clk pin
+# Late arrival of the core clock at the slow corner, from the tile's clk pin
+# to every flop and SRAM clock pin
 if {$level eq "npu_tile"} {
   lassign [spread [concat $register_arrivals $macro_arrivals]] earliest latest
   set insertion [lindex $latest 0]

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Usage: openroad -python -exit scripts/check_scan_chains.py DB
 import os
 import re
 import sys
@@ -128,7 +127,7 @@ def net_length(net, routed):
 
 # CHECKS
 if len(sys.argv) != 2:
-    fail("give exactly one database")
+    fail("give exactly one database (openroad -python -exit scripts/check_scan_chains.py DB)")
 path = sys.argv[1]
 if not os.path.isfile(path):
     fail(f"{path} is missing")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Usage: openroad -python -exit scripts/check_utilization.py TILE_DB
 import os
 import sys
 
@@ -18,7 +17,7 @@ def fail(message):
 
 
 if len(sys.argv) != 2:
-    fail("give exactly one tile database")
+    fail("give exactly one tile database (openroad -python -exit scripts/check_utilization.py DB)")
 path = sys.argv[1]
 if not os.path.isfile(path):
     fail(f"{path} is missing")

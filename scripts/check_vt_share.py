@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Usage: openroad -python -exit scripts/check_vt_share.py DB [DB ...]
 import collections
 import os
 import re
@@ -57,7 +56,7 @@ def report(name, cells):
 
 levels = [count(path) for path in sys.argv[1:]]
 if not levels:
-    fail("no database given")
+    fail("no database given (openroad -python -exit scripts/check_vt_share.py DB ...)")
 
 faults = []
 for name, cells, _ in levels:

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Usage: scripts/reset_xcheck.sh [-o DIR] [--netlist] [FILE ...]
-# Without files, the RTL of designs/npu_top.json. With --netlist, the files are netlists and the
-# bench reads only ports.
 set -u
 cd "$(dirname "$0")/.."
+
+# Arguments: [-o DIR] [--netlist] [FILE ...]. Without files the RTL of designs/npu_top.json is run.
+# With --netlist the files are netlists, and the bench reads only ports.
 
 out=build/checks/xcheck
 probes=-DRTL_PROBES

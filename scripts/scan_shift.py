@@ -1,16 +1,4 @@
 #!/usr/bin/env python3
-# Usage: scripts/scan_shift.py --top MODULE --chains FILE [--out DIR] NETLIST [NETLIST ...]
-#
-# Chain file, one line per chain:
-#   NAME SCAN_IN_PORT SCAN_OUT_PORT ELEMENT ...
-# Each ELEMENT is INSTANCE:FLAG for a scan flop, in shift order from the scan
-# input, or BLOCK*LENGTH:FLAG for a hardened block's chain of LENGTH flops.
-# FLAG is 1 when the data is inverted between the element's scan input and the
-# next element's scan input (or the scan-out port), so a flop whose QN drives
-# the next SI has 1. An inversion between the scan-in port and the first flop
-# is counted in the first element's flag. Backslashes in instance names are
-# ignored, so names may be given as the netlist or the database writes them.
-# Lines starting with # are comments.
 import argparse
 import os
 import random
@@ -31,6 +19,15 @@ def fail(message):
 
 
 # CHAIN FILE
+# One line per chain: NAME SCAN_IN_PORT SCAN_OUT_PORT ELEMENT ... Each ELEMENT
+# is INSTANCE:FLAG for a scan flop, in shift order from the scan input, or
+# BLOCK*LENGTH:FLAG for a hardened block's chain of LENGTH flops. FLAG is 1
+# when the data is inverted between the element's scan input and the next
+# element's scan input (or the scan-out port), so a flop whose QN drives the
+# next SI has 1. An inversion between the scan-in port and the first flop is
+# counted in the first element's flag. Backslashes in instance names are
+# ignored, so names may be given as the netlist or the database writes them.
+# Lines starting with # are comments.
 def read_chains(path):
     chains = []
     with open(path) as handle:
