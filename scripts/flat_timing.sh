@@ -66,12 +66,12 @@ failed=0
 for mode in $modes; do
   for corner in $corners; do
     report=$out/${mode}_$corner.rpt
-    line=$(grep -E "^(FAIL|$mode $corner:)" "$out/${mode}_$corner.log" | tail -n 1)
+    line=$(grep -E "^(FAIL|Error|$mode $corner:)" "$out/${mode}_$corner.log" | tail -n 1)
     setup=$(awk '/^setup_slack_ps/ {print $2}' "$report" 2>/dev/null)
     hold=$(awk '/^hold_slack_ps/ {print $2}' "$report" 2>/dev/null)
     unannotated=$(awk '/^unannotated/ {print $2}' "$report" 2>/dev/null)
     if [ -z "$setup" ] || [ -z "$hold" ]; then
-      echo "${line:-FAIL flat_timing: $mode $corner: no slack, see $out/${mode}_$corner.log}"
+      echo "FAIL flat_timing: $mode $corner: no slack, see $out/${mode}_$corner.log${line:+ ($line)}"
       failed=1
       continue
     fi
