@@ -12,9 +12,8 @@ SUPPLY = ("POWER", "GROUND")
 
 # Cells that a chain may pass between two scan flops, with their input and output pins
 REPEATERS = {
-    re.compile(r"^(BUF|HB\d)"): ("A", "Y", False),
-    re.compile(r"^INV"): ("A", "Y", True),
-    re.compile(r"^(DLL|DHL)"): ("D", "Q", False),
+    re.compile(r"^(BUF|HB\d|INV)"): ("A", "Y"),
+    re.compile(r"^(DLL|DHL)"): ("D", "Q"),
 }
 
 
@@ -205,7 +204,7 @@ for _, _, nets, _ in chains:
 if total <= 0:
     fail(f"{name}: no signal wire length in {path}")
 share = 100.0 * (dedicated + added) / total
-source = "routed" if routed else "estimate from half-perimeter, not routed"
+source = "routed, shared nets from half-perimeter" if routed else "estimate from half-perimeter, not routed"
 print(f"{name}: scan wire {(dedicated + added) / dbu:.0f} um of {total / dbu:.0f} um signal wire, {share:.2f}% "
       f"({dedicated / dbu:.0f} um on scan-only nets, {added / dbu:.0f} um added to shared nets; {source})")
 if share > MAX_SCAN_WIRE_PCT:
