@@ -82,6 +82,41 @@ def bit_of(port, ports):
     return match.group(1) + (f"[{match.group(2)}]" if match.group(2) else "")
 
 
+# BLOCK MODELS
+# A hardened block can stand in the top's run as shift registers of its own
+# chains, each as long and as inverting as its chain file says, so a top run
+# takes minutes. The block's own run covers its netlist.
+def write_block_model(netlist, chain_file, out_dir):
+    with open(netlist) as handle:
+        module = re.search(r"^module\s+(\w+)", handle.read(), re.M)
+    if module is None:
+        fail(f"no module in {netlist}")
+    name = module.group(1)
+    _, ports = read_netlists([netlist], name)
+    if "clk" not in ports or "scan_en" not in ports:
+        fail(f"{name} has no clk or scan_en port for its chain model")
+    lines = [f"module {name} ({', '.join(ports)});"]
+    for port, (kind, msb, lsb) in ports.items():
+        lines.append(f"  {kind} {f'[{msb}:{lsb}] ' if msb is not None else ''}{port};")
+    driven = set()
+    for index, chain in enumerate(read_chains(chain_file)):
+        scan_in, scan_out = bit_of(chain["in"], ports), bit_of(chain["out"], ports)
+        length = chain["length"]
+        lines.append(f"  reg [{length - 1}:0] chain_{index};")
+        shifted = f"{{chain_{index}[{length - 2}:0], {scan_in}}}" if length > 1 else scan_in
+        lines.append(f"  always @(posedge clk) if (scan_en) chain_{index} <= {shifted};")
+        lines.append(f"  assign {scan_out} = chain_{index}[{length - 1}] ^ 1'b{chain['parity']};")
+        driven.add(scan_out.split("[")[0])
+    for port, (kind, _, _) in ports.items():
+        if kind == "output" and port not in driven:
+            lines.append(f"  assign {port} = '0;")
+    lines.append("endmodule")
+    path = os.path.join(out_dir, f"{name}_chain_model.v")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
 # BENCH
 # Every chain shifts its own random sequence at once, with each clock port on
 # one 100 MHz clock. Inputs are changed at the falling edge, and scan outputs
@@ -142,10 +177,15 @@ def main():
     parser.add_argument("--hold", action="append", default=[],
                         help="PORT=VALUE held through the run, in addition to scan_en, test_mode and the resets")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--block-model", action="append", default=[], metavar="NETLIST:CHAINS",
+                        help="simulate the block in NETLIST as shift registers of the chains in CHAINS")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
-    for path in [arguments.chains] + arguments.netlists:
+    block_files = [item.split(":", 1) for item in arguments.block_model]
+    if any(len(pair) != 2 for pair in block_files):
+        fail("a block model is given as NETLIST:CHAINS")
+    for path in [arguments.chains] + arguments.netlists + [path for pair in block_files for path in pair]:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     chains = read_chains(arguments.chains)
@@ -179,11 +219,13 @@ def main():
     os.makedirs(models, exist_ok=True)
     sim_models.write_srams(models)
     sim_models.write_cells(models, ["L", "R", "SL"])
+    block_models = [write_block_model(netlist, chain_file, arguments.out) for netlist, chain_file in block_files]
     cycles = max(chain["length"] for chain in chains) + MARGIN
     bench = os.path.join(arguments.out, "scan_shift_tb.sv")
     patterns = write_bench(bench, arguments.top, ports, chains, clocks, held, cycles, arguments.seed)
     image = os.path.join(arguments.out, "scan_shift.vvp")
-    sources = sorted(os.path.join(models, name) for name in os.listdir(models)) + arguments.netlists + [bench]
+    sources = sorted(os.path.join(models, name) for name in os.listdir(models)) + arguments.netlists + block_models
+    sources.append(bench)
     build = subprocess.run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", image] + sources,
                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if build.returncode != 0:
