@@ -13,10 +13,12 @@ CELL_FILES = [
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
 ]
 SRAMS = ["fakeram7_256x32", "fakeram_256x128"]
+CELL_LEF = os.path.join(os.path.dirname(PLATFORM), "lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef")
 
 SPECIFY = re.compile(r"^\s*specify\b.*?^\s*endspecify\b[^\n]*\n", re.S | re.M)
 OR_WRITE = re.compile(r"(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;")
 MODULE = re.compile(r"^module\s+(\w+)\s*\(([^)]*)\);(.*?)^endmodule", re.S | re.M)
+PHYSICAL = re.compile(r"^MACRO\s+(\S+)\s*\n\s*CLASS\s+(?:CORE\s+(?:SPACER|WELLTAP)|ENDCAP)\b", re.M)
 
 
 def fail(message):
@@ -65,10 +67,15 @@ def write_cells(out_dir, flavours):
         fail(f"only {count} cell modules found in the kit's models")
     if re.search(r"\bspecify\b", text):
         fail("a specify block is left in the cell models")
+    # Taps, fill and decap have no model, and a netlist names them without pins
     for flavour in flavours:
+        physical = PHYSICAL.findall(read(CELL_LEF.format(flavour=flavour)))
+        if not physical:
+            fail(f"no tap or fill cells in the {flavour} cell LEF")
         with open(os.path.join(out_dir, f"cells_{flavour}.v"), "w") as handle:
             handle.write(text.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{flavour} ")
                          .replace("_ASAP7_75t_R(", f"_ASAP7_75t_{flavour}("))
+            handle.write("".join(f"module {name};\nendmodule\n" for name in physical))
     return count
 
 
