@@ -968,6 +968,29 @@ package npu_top_bench_pkg;
       model.shift = 11;
       reg_expect(REG_CONFIG, 32'h0B, "CONFIG after a write held through reg_rst_n");
 
+      // A request raised after reg_rst_n has fallen and withdrawn before it rises is never done.
+      // A first reset with no request open and a single write put the handshake into a known
+      // state, in which the second reset changes the request toggle.
+      set_reg_rst_n(1'b0);
+      #9.0;
+      set_reg_rst_n(1'b1);
+      set_shift(21);
+      reg_lock();
+      @(negedge vif.reg_clk);
+      #0.3;
+      set_reg_rst_n(1'b0);
+      #0.4;
+      vif.reg_we = 1'b1;
+      vif.reg_addr = REG_CONFIG;
+      vif.reg_wdata = 32'h06;
+      vif.reg_req = 1'b1;
+      #12.0;
+      vif.reg_req = 1'b0;
+      #4.5;
+      set_reg_rst_n(1'b1);
+      reg_unlock();
+      reg_expect(REG_CONFIG, 32'(model.shift), "CONFIG after a request raised and withdrawn during reg_rst_n");
+
       // reg_rst_n at sixteen points of a write and its release, each followed by reads and a fresh write
       for (int point = 0; point < 16; point++) begin
         logic [31:0] written;
@@ -1466,7 +1489,7 @@ package npu_top_bench_pkg;
     endtask
 
     // TEST: LANES AT THE END OF THEIR REGION
-    // One region case a lane, rotated so that every lane of every tile meets each of them
+    // Region cases 0 to 3 stop at entry 1,023 with a lane error, and 4 to 7 end normally.
     task build_region_case(int tile, int lane, int kind);
       int first;
       region_clear(tile, lane);
@@ -1538,6 +1561,19 @@ package npu_top_bench_pkg;
       send(fill_packet(MAX_BEATS));
       wait_idle();
       check_registers("after a second group at the region ends");
+
+      // The other half of the cases, so that every lane of every tile also stops at its region end
+      for (int t = 0; t < TILES; t++) begin
+        for (int l = 0; l < LANES; l++) build_region_case(t, l, (3 * t + l + 4) % 8);
+        send(weight_packet(t, MAX_BEATS));
+      end
+      random_activations();
+      send(fill_packet(MAX_BEATS));
+      wait_idle();
+      errors = 0;
+      foreach (model.lane_errors[t]) errors += model.lane_errors[t];
+      if (errors != 3 * 4 * TILES) fail("bench: region-end lanes of the second load not as planned");
+      check_registers("after a group with the other region cases");
 
       // Every lane ends exactly on entry 1,023 with its count met, which is no error
       for (int t = 0; t < TILES; t++) begin
