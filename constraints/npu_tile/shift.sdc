@@ -20,6 +20,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# The clock pin is driven by a leaf of the top's LVT clock tree, not by a
+# data buffer of the SoC fabric.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
+
 set_load 5 [all_outputs]
 
 # Every port is registered in the tile and again in the top, with only the
