@@ -3,15 +3,22 @@ design = "designs/npu_tile.json"
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x32.v"]
+model = ["tb/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"]
+model = ["tb/models/fakeram_256x128.v"]
 
 [files]
 synth = "build/npu_tile/1_synth.v"
-odb = "build/npu_tile/3_place.odb"
+odb = "build/npu_tile/final/npu_tile.odb"
+gds = "build/npu_tile/final/npu_tile.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after placement, replacing the RTL's tied scan outputs"
 
 [[mode]]
 name = "func"
@@ -25,6 +32,10 @@ sdc = ["constraints/npu_tile/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/npu_tile/mbist.sdc"]
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*"
