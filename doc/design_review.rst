@@ -48,7 +48,7 @@ First review
        band cannot hold. The lane rate also falls to about 0.73.
      - medium
      - Trial synthesis chooses 6 or 8 lanes. Ten would need a new load format, floorplan and review.
-     - Trial synthesis cell count at the chosen ``LANES`` (not yet run)
+     - Trial synthesis at 6 and 8 lanes: 21,254 and 27,310 cells; 8 lanes kept (run record Trial synthesis and the lane count)
    * - R5
      - With each side of the register-port handshake on its own reset, ``rst_n`` alone after a write
        replayed it, a write in the first ``reg_clk`` cycle after ``rst_n`` was acknowledged and lost,
