@@ -232,14 +232,21 @@ utilization of 52%, macros included, at an aspect of 1:1.5 (width to height).
 Item                              Value              Derivation
 ================================  =================  ====================================
 Macros                            11,236 um2         table above
-Cells                             3,750 um2          25,000 cells at about 0.15 um2
-Macros and cells                  14,986 um2
-Outline area at 52%               28,819 um2         14,986 / 0.52
-Width                             139 um             sqrt(28,819 / 1.5) = 138.6
-Height                            208 um             1.5 x 138.6 = 207.9
-Outline                           139 x 208 um       28,912 um2, 51.8% utilized
-Area left for cells               17,676 um2         cell density about 21%
+Cells, first estimate             3,750 um2          25,000 cells at about 0.15 um2
+Cells, placed                     4,825 um2          28,272 cells after placement
+Macros and cells                  16,061 um2
+Core area at 52%                  30,887 um2         16,061 / 0.52
+Width                             145.8 um           sqrt(30,887 / 1.5) = 143.5, plus the
+                                                     1.08 um core margin each side, on the
+                                                     0.054 um site grid
+Height                            218.7 um           1.5 x 145.8, on the 0.27 um row grid
+Outline                           145.8 x 218.7 um   core 143.64 x 216.54 um, 51.6% utilized
+Area left for cells               15,043 um2         cell density about 32%
 ================================  =================  ====================================
+
+The first outline, 139 x 208 um, was drawn from the 25,000-cell estimate. The placed cells took
+4,825 um2 and filled 57% of its core, so the outline was redrawn from the placed area (run record Tile
+placement on the first tile RTL).
 
 The low cell density is deliberate. The crossbar and the address wires need the room, and most cells
 sit in the centre between the bank rows.
@@ -254,7 +261,7 @@ Macro placement, from west to east:
 - The four weight buffers as two facing columns of two along the east edge, sharing a pin channel.
 
 Each column of four banks is 168 um high and each column of two weight buffers 168 um, inside the
-208 um height. The two weight-buffer columns and their channel take 16.72 + 7.56 + 16.72 = 41 um.
+218.7 um height. The two weight-buffer columns and their channel take 16.72 + 7.56 + 16.72 = 41 um.
 
 Tile pins are all on the west edge, the clock pin at mid-height, and power pins are on M6 over the
 area. The west edge is vertical, so pins go on the horizontal layers M4 and M6, one pin every second
@@ -277,14 +284,14 @@ North, south, east                                                              
 ========================  ==================================================================  =====
 
 =====  ===========  ===================  ===============  ==============
-Layer  Pitch (nm)   Tracks on 208 um     Pin slots (1:2)  Edge per pin
+Layer  Pitch (nm)   Tracks on 218.7 um   Pin slots (1:2)  Edge per pin
 =====  ===========  ===================  ===============  ==============
-M4     48           4,333                2,166            96 nm
-M6     64           3,250                1,625            128 nm
-Total                                    3,791
+M4     48           4,556                2,278            96 nm
+M6     64           3,417                1,708            128 nm
+Total                                    3,986
 =====  ===========  ===================  ===============  ==============
 
-The 693 pins take 18% of the slots. Spread over both layers they need about 38 um of edge, so they can
+The 693 pins take 17% of the slots. Spread over both layers they need about 38 um of edge, so they can
 be grouped opposite the spine taps without crowding.
 
 Top
@@ -297,18 +304,21 @@ requantization, output FIFO, control registers, TAP and MBIST controller.
 ========================  ======================  ==========================================
 Item                      Value (um)              Derivation
 ========================  ======================  ==========================================
-Width                     330                     6 + 139 + 40 + 139 + 6
-Height                    910                     42 + 4 x 208 + 3 x 10 + 6
-South band                330 x 42                y 0 to 42
-Tile rows                 y 42, 260, 478, 696     channels of 10 um between rows
-Spine                     40 x 862                x 145 to 185
-Outline area              300,300 um2
-Tiles                     231,296 um2             77% of the outline
+Width                     345.9                   1.08 + 6.05 + 145.8 + 40.01 + 145.8 + 6.05
+                                                  + 1.08
+Height                    956.1                   1.08 + 42.12 + 4 x 218.7 + 3 x 10.26 + 6.21
+                                                  + 1.08
+South band                345.9 x 43.2            y 0 to 43.2
+Tile rows                 y 43.2, 272.2, 501.1,   channels of 10.26 um between rows
+                          730.1
+Spine                     40 x 906                x 152.9 to 192.9
+Outline area              330,700 um2
+Tiles                     255,114 um2             77% of the outline
 ========================  ======================  ==========================================
 
-The top's own cells, 15,000 at about 0.15 um2, need about 2,250 um2, which sits in the spine, the
-channels and the south band at low density. The top outline is set by the tiles and the spine tracks,
-and its utilization with the tiles counted as macros is 78%.
+The top's own cells, 41,741 after synthesis at about 0.15 um2 (15,000 in the first estimate), need
+about 6,300 um2, which sits in the spine, the channels and the south band. The top outline is set by
+the tiles and the spine tracks.
 
 Top pins are counted from the port table of the interface specification.
 
@@ -332,9 +342,9 @@ on M4 and M6 within the 42 um of the south band, except ``clk``.
 ======  ======  ===========  ===================  ===============  ======  ========
 Edge    Layer   Pitch (nm)   Tracks               Pin slots (1:2)  Pins    Used
 ======  ======  ===========  ===================  ===============  ======  ========
-South   M5      48           6,875 on 330 um      3,437
-South   M7      64           5,156 on 330 um      2,578
-South   both                                      6,015            650     11%
+South   M5      48           7,206 on 346 um      3,603
+South   M7      64           5,404 on 346 um      2,702
+South   both                                      6,305            650     10%
 West    M4      48           875 on 42 um         437
 West    M6      64           656 on 42 um         328
 West    both                                      765              105     14%
