@@ -7,9 +7,9 @@ import sys
 import tempfile
 
 # TARGETS
-# The tile outline was sized for 52% with 3,750 um2 of cells beside 11,236 um2 of macros. Four points
-# either way is about 1,160 um2 of cells, a synthesis between roughly 17,000 and 33,000 cells at
-# 0.15 um2. Outside that band the outline has to be derived again.
+# The tile outline is sized for 52% utilization, macros included. The macros are fixed, so the band only
+# has to absorb error in the cell estimate of 3,750 um2. Four points either way are about 1,200 um2 of
+# cells, a third of that estimate. Outside the band the outline has to be derived again.
 TILE_UTILIZATION = (48.0, 56.0)
 TILE_ASPECT = (1.45, 1.55)
 MAX_CHANNEL_UM = 12.0
