@@ -29,7 +29,7 @@ npu_tile-abstract: $(tile_views)
 
 # TOP FLOW
 # The shared stages, with the tile as a hard macro whose ports come from its Liberty view. A new tile
-# view reruns the top from synthesis.
+# view reruns the top from its floorplan on.
 npu_top_sdc := constraints/npu_top/func.sdc
 npu_top_rtl := $(filter-out rtl/npu_tile.sv rtl/tile_%.sv rtl/npu_sram_%.sv,$(wildcard rtl/*.sv))
 $(eval $(call block_flow,npu_top))

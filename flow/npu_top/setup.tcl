@@ -68,7 +68,8 @@ set pin_spacing_tracks 2
 set clock_pin_layer M6
 
 # POWER
-# Width and pitch of each net's straps. M8 and M9 have no resistance in the kit's RC table.
+# Width and pitch of each net's straps. M8 and M9 have no resistance in the kit's RC table, so the
+# drop analysis sets these.
 set m7_strap {0.544 10.8}
 set m8_strap {1.6 10.8}
 set m9_strap {1.6 10.8}

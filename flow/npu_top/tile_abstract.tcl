@@ -79,7 +79,10 @@ if {!$::clock_tree_built} {
   puts -nonewline $handle [join $kept \n]
   close $handle
 }
+
+# The LEF does not depend on the corner, so only the slow session writes it.
 if {$role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
 }
+
 report_checks -path_delay max -format end -group_path_count 5
