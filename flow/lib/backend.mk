@@ -26,9 +26,20 @@ build/$(1)/5_cts.odb: build/$(1)/5_cts.inputs
 	  || (tail -20 build/$(1)/logs/5_cts.log | cut -c1-400; exit 1)
 	@grep -E '^(cells|utilization|wns|tns|hold)' build/$(1)/5_cts.rpt
 
-.PHONY: $(1)-scan $(1)-cts
+# Global route with repair on its parasitics
+build/$(1)/6_grt.inputs: build/$(1)/5_cts.odb FORCE
+	@$(STAMP) $$@ "$(TOOLS)" "$(FLOW_HOME)" "NUM_THREADS=$(NUM_THREADS)" -- build/$(1)/5_cts.odb \
+	  $$($(1)_flow_sdc) $$($(1)_sdc) $$($(1)_common) $$($(1)_backend) flow/lib/global_route.tcl
+
+build/$(1)/6_grt.odb: build/$(1)/6_grt.inputs
+	$$($(1)_backend_env) $(OPENROAD_RUN) flow/lib/global_route.tcl > build/$(1)/logs/6_grt.log 2>&1 \
+	  || (tail -20 build/$(1)/logs/6_grt.log | cut -c1-400; exit 1)
+	@grep -E '^(cells|utilization|wns|tns|hold)' build/$(1)/6_grt.rpt
+
+.PHONY: $(1)-scan $(1)-cts $(1)-grt
 $(1)-scan: build/$(1)/4_scan.odb
 $(1)-cts: build/$(1)/5_cts.odb
+$(1)-grt: build/$(1)/6_grt.odb
 endef
 
 $(eval $(call block_backend,npu_tile))
