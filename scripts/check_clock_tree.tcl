@@ -42,11 +42,9 @@ foreach file [concat [cell_libs SS $flavours] [macro_libs $macro_names]] {
 set clock_net [[$block findBTerm clk] getNet]
 set direct 0
 foreach term [$clock_net getITerms] {
-  if {[$term isInputSignal] && [[$term getInst] getMaster] ne "NULL"} {
-    set master [[$term getInst] getMaster]
-    if {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]} {
-      incr direct
-    }
+  set master [[$term getInst] getMaster]
+  if {[$term isInputSignal] && ([$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]])} {
+    incr direct
   }
 }
 if {$direct > 0} {
@@ -54,8 +52,12 @@ if {$direct > 0} {
 }
 
 # TIMING
+# Insertion and skew are figures of the tree itself, so the SDC's OCV
+# derates are taken off again.
 set ::clock_tree_built 1
 read_sdc [setting SDC constraints/$level/func.sdc]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 set_propagated_clock [all_clocks]
 set spef [setting SPEF]
 if {$spef ne ""} {
