@@ -50,20 +50,46 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# SLACK
-# Unannotated nets would be timed as ideal wires, so they are counted.
-set handle [open $::env(REPORT) w]
-report_parasitic_annotation > $::env(REPORT).annotation
-set annotation [read [open $::env(REPORT).annotation]]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing]} {
+# ANNOTATION
+# A driver without parasitics is timed as an ideal wire, so one with loads
+# fails the run. Nets that cross a tile's edge are only partly annotated,
+# because each SPEF ends at the tile pin. The tile's port buffers sit at its
+# pins, so the wire left out is short, and those nets are counted only.
+proc has_loads {name} {
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  if {![llength $net]} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $outputs] > 0}]
+}
+
+report_parasitic_annotation -report_unannotated > $::env(REPORT).annotation
+set handle [open $::env(REPORT).annotation]
+set annotation [read $handle]
+close $handle
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers} $annotation -> \
+        unannotated names partial]} {
   fail "cannot read the parasitic annotation report $::env(REPORT).annotation"
 }
+set missing 0
+foreach {line name} [regexp -all -inline -line {^ (\S+)$} $names] {
+  if {[has_loads $name]} {
+    incr missing
+  }
+}
+
+# SLACK
+set handle [open $::env(REPORT) w]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts $handle [format "setup_slack_ps %.1f\nhold_slack_ps %.1f\nunannotated %s" $setup $hold $missing]
+puts $handle [format "setup_slack_ps %.1f\nhold_slack_ps %.1f\nunannotated %d" $setup $hold $missing]
 close $handle
 report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORT)
 report_checks -path_delay max >> $::env(REPORT)
 report_checks -path_delay min >> $::env(REPORT)
-puts [format "%s %s: setup %.1f ps, hold %.1f ps, %s unannotated" $mode $corner $setup $hold $missing]
+puts [format "%s %s: setup %.1f ps, hold %.1f ps, %d loaded nets without parasitics (%d drivers unannotated, %d partly)" \
+  $mode $corner $setup $hold $missing $unannotated $partial]
