@@ -99,3 +99,4 @@ FORCE:
 
 -include flow/lib/backend.mk
 -include flow/npu_top/rules.mk
+-include scripts/checks.mk

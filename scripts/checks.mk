@@ -1,0 +1,48 @@
+# OWN CHECKS
+# What the sign-off command does not measure. Each target fails on a miss; a missing input fails too.
+CHECK_OPENROAD_PY = $(OPENROAD) -python -no_splash -exit
+TILE_FINAL ?= build/npu_tile/final
+TOP_FINAL ?= build/npu_top/final
+
+.PHONY: checks check-xcheck check-xcheck-final check-vt check-utilization check-clock-tile \
+  check-clock-top check-scan-chains check-scan-shift check-flat-timing
+
+check-xcheck:
+	scripts/reset_xcheck.sh
+
+check-xcheck-final:
+	scripts/reset_xcheck.sh --netlist -o build/checks/xcheck_final $(TILE_FINAL)/npu_tile.v $(TOP_FINAL)/npu_top.v
+
+check-vt:
+	$(CHECK_OPENROAD_PY) scripts/check_vt_share.py $(TILE_FINAL)/npu_tile.odb $(TOP_FINAL)/npu_top.odb
+
+check-utilization:
+	$(CHECK_OPENROAD_PY) scripts/check_utilization.py build/npu_tile/3_place.odb
+
+check-clock-tile:
+	@mkdir -p build/checks
+	CLOCK_DB=$(TILE_FINAL)/npu_tile.odb SPEF=$(TILE_FINAL)/SS.spef FIGURES=build/checks/clock_npu_tile.txt \
+	  $(OPENROAD_RUN) scripts/check_clock_tree.tcl
+
+check-clock-top: check-clock-tile
+	CLOCK_DB=$(TOP_FINAL)/npu_top.odb SPEF=$(TOP_FINAL)/SS.spef TILE_INSERTION=build/checks/clock_npu_tile.txt \
+	  $(OPENROAD_RUN) scripts/check_clock_tree.tcl
+
+check-scan-chains:
+	$(CHECK_OPENROAD_PY) scripts/check_scan_chains.py $(TILE_FINAL)/npu_tile.odb
+	$(CHECK_OPENROAD_PY) scripts/check_scan_chains.py $(TOP_FINAL)/npu_top.odb
+
+check-scan-shift:
+	python3 scripts/scan_shift.py --top npu_tile --chains build/npu_tile/4_scan.chains \
+	  --out build/checks/scan_shift_npu_tile $(TILE_FINAL)/npu_tile.v
+	python3 scripts/scan_shift.py --top npu_top --chains build/npu_top/4_scan.chains \
+	  --out build/checks/scan_shift_npu_top \
+	  --block-model $(TILE_FINAL)/npu_tile.v:build/npu_tile/4_scan.chains $(TOP_FINAL)/npu_top.v
+
+check-flat-timing:
+	scripts/flat_timing.sh -j $(NUM_THREADS) $(TOP_FINAL)/npu_top.v $(TILE_FINAL)/npu_tile.v \
+	  $(TOP_FINAL)/CORNER.spef $(TILE_FINAL)/CORNER.spef
+
+# make -k checks runs them all and reports every miss.
+checks: check-xcheck check-xcheck-final check-vt check-utilization check-clock-top check-scan-chains \
+  check-scan-shift check-flat-timing
