@@ -3,11 +3,11 @@ design = "designs/npu_tile.json"
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x32.v"]
+model = ["tb/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"]
+model = ["tb/models/fakeram_256x128.v"]
 
 [files]
 synth = "build/npu_tile/1_synth.v"

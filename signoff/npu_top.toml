@@ -3,11 +3,11 @@ design = "designs/npu_top.json"
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x32.v"]
+model = ["tb/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v"]
+model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "npu_tile"

@@ -6,6 +6,7 @@ package npu_tb_pkg;
   localparam int TILES = 8;
   localparam int LANES = 8;
   localparam int BUFFERS = 4;
+  localparam int MACROS = 20;          // 16 banks, then the weight buffers
   localparam int WORDS = 256;
   localparam int FEATURES = 4096;
   localparam int REGION = 1024;
@@ -82,6 +83,93 @@ package npu_tb_pkg;
       return $sformatf("end of group, parity %0d (%h)", beat[47], beat);
     return $sformatf("tile %0d lane %0d list %0d parity %0d y %h (%h)",
                      beat[37:35], beat[34:32], beat[46:38], beat[47], beat[31:0], beat);
+  endfunction
+
+  // SRAM FAULTS
+  // The SRAM models in tb/models give a stuck cell to every macro named here. The bench changes
+  // the list only through these functions, which advance sram_fault_changes so that each model
+  // reads it again at its next clock edge.
+  typedef struct {
+    string macro;       // instance names from the tile down, e.g. u_tile1.g_buffer[3]
+    int word;
+    int bit_number;
+    bit value;
+  } sram_fault_t;
+
+  sram_fault_t sram_faults[$];
+  int sram_fault_changes = 0;
+
+  function automatic void sram_fault_add(string macro, int word, int bit_number, bit value);
+    sram_fault_t fault;
+    fault.macro = macro;
+    fault.word = word;
+    fault.bit_number = bit_number;
+    fault.value = value;
+    sram_faults.push_back(fault);
+    sram_fault_changes++;
+  endfunction
+
+  function automatic void sram_fault_clear();
+    sram_faults.delete();
+    sram_fault_changes++;
+  endfunction
+
+  // Names in a flattened netlist are escaped, with a backslash and a trailing space, and may carry
+  // a prefix (u_u_tile1, u_g_bank[0]). A path therefore matches when consecutive instance names
+  // in it end in the parts of the fault's name.
+  function automatic void split_path(string path, ref string parts[$]);
+    string part;
+    parts.delete();
+    part = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == ".") begin
+        parts.push_back(part);
+        part = "";
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        part = {part, path.substr(i, i)};
+      end
+    end
+    parts.push_back(part);
+  endfunction
+
+  function automatic bit ends_with(string text, string tail);
+    if (tail.len() > text.len()) return 1'b0;
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  function automatic bit path_matches(string path, string name);
+    string path_parts[$];
+    string name_parts[$];
+    bit found;
+    split_path(path, path_parts);
+    split_path(name, name_parts);
+    for (int i = 0; i + name_parts.size() <= path_parts.size(); i++) begin
+      found = 1'b1;
+      foreach (name_parts[k])
+        if (!ends_with(path_parts[i + k], name_parts[k])) found = 1'b0;
+      if (found) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Bit of the stuck cell of the macro at path, or -1 for a sound macro
+  function automatic int sram_fault_bit(string path, output int word, output bit value);
+    word = 0;
+    value = 1'b0;
+    foreach (sram_faults[i]) begin
+      if (path_matches(path, sram_faults[i].macro)) begin
+        word = sram_faults[i].word;
+        value = sram_faults[i].value;
+        return sram_faults[i].bit_number;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Macro m of tile t as the SRAM model's instance path shows it
+  function automatic string macro_path(int tile, int macro);
+    if (macro < 16) return $sformatf("u_tile%0d.g_bank[%0d]", tile, macro);
+    return $sformatf("u_tile%0d.g_buffer[%0d]", tile, macro - 16);
   endfunction
 
   // RANDOM SOURCE

@@ -1342,14 +1342,15 @@ package npu_top_bench_pkg;
       end
     endtask
 
-    task mbist_finish(longint start_cycle);
+    task mbist_finish(longint start_cycle, logic [MBIST_FLAGS-1:0] expected_flags = '0);
       logic [3:0] status;
       logic [199:0] flags;
       do begin
         mbist_status(status);
         if (cycle - start_cycle > 20000) fail("MBIST not done within 20,000 core cycles");
       end while (status[1] !== 1'b1);
-      if (status !== 4'b0010) fail($sformatf("MBIST_STATUS %b at the end of a run, expected 0010", status));
+      if (status !== {|expected_flags, 3'b010})
+        fail($sformatf("MBIST_STATUS %b at the end of a run, expected %b", status, {|expected_flags, 3'b010}));
       model.mbist_done = 1'b1;
       note($sformatf("MBIST done after %0d core cycles with s_axis_tready low, seen through the TAP after %0d",
                      mbist_low_cycles, cycle - start_cycle));
@@ -1358,12 +1359,14 @@ package npu_top_bench_pkg;
                        MBIST_MIN_CYCLES, MBIST_MAX_CYCLES));
       tap_instruction(IR_MBIST_RESULT);
       tap_data(MBIST_FLAGS, '0, flags);
-      if (flags[MBIST_FLAGS-1:0] != 0) fail($sformatf("MBIST fail flags %h", flags[MBIST_FLAGS-1:0]));
+      if (flags[MBIST_FLAGS-1:0] !== expected_flags)
+        fail($sformatf("MBIST fail flags %h, expected %h", flags[MBIST_FLAGS-1:0], expected_flags));
     endtask
 
     task test_mbist();
       logic [3:0] status;
       logic [31:0] value;
+      logic [MBIST_FLAGS-1:0] faulty;
       bit accepted;
       longint start_cycle;
 
@@ -1469,6 +1472,28 @@ package npu_top_bench_pkg;
       send(fill_packet(MAX_BEATS));
       wait_idle();
       check_registers("after traffic that follows MBIST");
+
+      // Stuck cells in every macro of tile 0 and in one macro of each other tile, buffer 3 in
+      // tile 1. The run must flag exactly those macros. Tile 0 gets them all because it is the
+      // instance that the tile's own sign-off configuration names.
+      faulty = '0;
+      for (int t = 0; t < TILES; t++) begin
+        int chosen;
+        chosen = (t == 1) ? MACROS - 1 : rng.below(MACROS);
+        for (int m = 0; m < MACROS; m++) begin
+          if (t == 0 || m == chosen) begin
+            sram_fault_add(macro_path(t, m), rng.below(WORDS), rng.below(m < 16 ? 32 : 128), rng.below(2) == 1);
+            faulty[MACROS * t + m] = 1'b1;
+          end
+        end
+      end
+      start_cycle = cycle;
+      mbist_try_start(accepted);
+      if (!accepted) fail("MBIST start with stuck cells not accepted");
+      mbist_finish(start_cycle, faulty);
+      sram_fault_clear();
+      wait_idle();
+      check_registers("after a run with stuck cells");
 
       // rst_n abandons a run
       mbist_try_start(accepted);
