@@ -15,7 +15,8 @@ The specification is in `doc/plan.rst`, what is seen at the ports and registers 
 ## Status
 
 The design is not signed off. Both levels are synthesized and placed at the real clock, the bench
-passes on the full-size RTL, and the tile has scan chains and a clock tree. Routing, GDS, the top's
+passes on the full-size RTL, and the tile has scan chains, a clock tree and a global route without
+overflow. Routing, GDS, the top's
 clock tree and the full sign-off runs are open, so no level has a `signoff run` of every check yet.
 
 | Target | Specification | Measured | Run, commit |
@@ -33,9 +34,10 @@ clock tree and the full sign-off runs are open, so no level has a `signoff run` 
 | Top setup at SS after placement | WNS at least -53 ps (trial goal) | +19.4 ps | `runs/npu_top_place.rst`, 87090c1 |
 | SLVT share | at most 35% | tile 11.6%, top 8.0% after placement | placement reports |
 | Four-state reset, `tck` held | no unknown control output | pass | `scripts/reset_xcheck.sh`, ecb9fc0 |
-| Tile clock insertion and skew | at most 350 ps, 100 ps | see `runs/` (tile clock tree) | open |
+| Tile clock insertion and skew | at most 350 ps, 100 ps | 232 to 324 ps, skew 92 ps, clock wires estimated on M5 | `scripts/check_clock_tree.tcl` on the tile's clock-tree database, b9c9d42 |
 | Chip clock insertion | at most 595 ps root to flop | not built | open |
-| Scan chains | 8 per level, within 5%, scan wire at most 6% | tile: 8 chains of 803 or 804 flops | top open |
+| Scan chains, tile | 8 within 5%, scan wire at most 6% | 8 chains of 803 or 804 flops, scan wire 3.9% (half-perimeter estimate at global route); shift simulation passes on the stitched netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, b71da2c |
+| Scan chains, top | 8 within 5%, lockup latches | not stitched | open |
 | Setup and hold in four modes, SS and FF, extracted | no violation | not run | open |
 | Static IR drop | tile 0.4%, top 2.0% | not run | open |
 | DRC, LVS | clean | no GDS yet | open |
@@ -52,7 +54,9 @@ timing figure that crosses a macro is an estimate.
   delay and IR drop: the scripts exist in `scripts/`, their inputs do not yet.
 - Two surviving mutants at 2cac32f: a weight buffer's MBIST compare switched off, which only a
   memory fault shows, and a weight buffer's read phase without its reset, which changes only which
-  lane of a pair reads first.
+  lane of a pair reads first. The bench now has SRAM models of its own that can hold a stuck cell in
+  any macro (d00711b), and its MBIST run must flag exactly the faulted macros; the mutant run on that
+  commit was not finished at the time of writing.
 - The top is 2.8 times its cell estimate; the drain buffers and row registers set it (see
   `runs/trial_synthesis.rst`).
 - The tile RTL's write assertion fires from a random start before the tile's reset has arrived.
@@ -71,9 +75,11 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_H
 | `make ci` | The test command: lock, design, bench, coverage and mutants at the top, lock, design and bench at the tile, the model's self-test, the tile through placement, the floorplan check, and `signoff --early` at both levels |
 | `make npu_tile-place` | Tile synthesis, floorplan with scan flops, and timing-driven placement |
 | `make npu_tile-abstract` | The tile's abstract LEF and Liberty views for the top |
+| `make npu_tile-scan`, `npu_tile-cts`, `npu_tile-grt` | Tile scan stitching, clock tree with hold repair, and global route |
 | `make npu_top-place` | Top synthesis, floorplan with the eight tiles, and placement |
 | `make early-npu_tile` | `signoff run --early` on the placed tile |
 | `make check-floorplan` | The placed databases against the floorplan targets |
+| `make -k checks` | The project's own checks on the final databases and netlists: four-state reset, Vt share, utilization, clock tree, scan chains, scan shift, flat timing |
 | `scripts/reset_xcheck.sh` | Four-state reset run of `npu_top` in Icarus with `tck` held |
 | `python3 model/npu_model.py --self-test` | The reference model's own test |
 | `python3 model/throughput.py` | The cycle model behind the plan's throughput figures |
