@@ -55,11 +55,14 @@ timing figure that crosses a macro is an estimate.
 - Two surviving mutants at 2cac32f: a weight buffer's MBIST compare switched off, which only a
   memory fault shows, and a weight buffer's read phase without its reset, which changes only which
   lane of a pair reads first. The bench now has SRAM models of its own that can hold a stuck cell in
-  any macro (d00711b), and its MBIST run must flag exactly the faulted macros; the mutant run on that
-  commit was not finished at the time of writing.
+  any macro (d00711b), and its MBIST run must flag exactly the faulted macros. A mutant run on that
+  commit caught 30 of 30 and 19 of 20; the read-phase mutant is left, since the specification fixes
+  no cycle count.
 - The top is 2.8 times its cell estimate; the drain buffers and row registers set it (see
   `runs/trial_synthesis.rst`).
-- The tile RTL's write assertion fires from a random start before the tile's reset has arrived.
+- The tile RTL's write assertion fires in gate-level simulation from random and all-ones starts,
+  before the tile's pipelined reset has arrived, so the top's gatesim fails (listed in
+  `signoff/pending`; every run passes with assertions off).
 
 
 ## Tools
