@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: lock, design, bench and mutants at both levels, the tile through
-# global placement, the floorplan check, and signoff --early at both levels.
+# Landing checks: lock, design and bench at both levels, coverage and mutants at the top,
+# the model's self-test, the tile through placement, the floorplan check, and signoff
+# --early at both levels.
 set -u
 cd "$(dirname "$0")/.."
 
