@@ -35,11 +35,16 @@ set buffer_width 16.72
 set buffer_height 84.0
 set port_band 8.1
 
-set y_bottom $core_y0
-set y_lower [snap_up [expr {$core_y0 + $bank_height}] $core_y0 $row_height]
-set y_top [snap_down [expr {$core_y1 - $bank_height}] $core_y0 $row_height]
-set y_upper [snap_down [expr {$y_top - $bank_height}] $core_y0 $row_height]
-set y_buffer_top [snap_down [expr {$core_y1 - $buffer_height}] $core_y0 $row_height]
+# The SRAM pins are 24 nm squares on M4, and the router reaches them only
+# when they sit on M4 tracks (0.048 um pitch from 0.012). That holds for a
+# macro whose origin is a multiple of 2.16 um, where the tracks meet the
+# rows (0.27 um from the core edge at 1.08 um).
+set macro_pitch_y 2.16
+set y_bottom [snap_up $core_y0 0 $macro_pitch_y]
+set y_lower [snap_up [expr {$y_bottom + $bank_height}] 0 $macro_pitch_y]
+set y_top [snap_down [expr {$core_y1 - $bank_height}] 0 $macro_pitch_y]
+set y_upper [snap_down [expr {$y_top - $bank_height}] 0 $macro_pitch_y]
+set y_buffer_top [snap_down [expr {$core_y1 - $buffer_height}] 0 $macro_pitch_y]
 
 set x_west [snap [expr {$core_x0 + $port_band}] $core_x0 $site_width]
 set x_buffer_east [snap_down [expr {$core_x1 - $buffer_width}] $core_x0 $site_width]
