@@ -7,10 +7,7 @@ set clock_wire_layer M5
 # TIMING REPAIR
 set setup_margin 10
 
-# Hold is not repaired in this pass. The tree's skew at FF leaves about 8,800 endpoints short by up
-# to 130 ps, and repair stopped at its buffer limit (RSZ-0060) after 14,174 buffers. A margin below
-# every miss leaves hold to the next revision of the tree, and sign-off lists each miss.
-set hold_margin -1000
+set hold_margin 10
 
 # ROUTING LAYERS
 # M1 carries the rails and cell pins only, M8 and M9 the supply mesh. Over the tiles only M7 is free.

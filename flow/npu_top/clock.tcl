@@ -75,8 +75,8 @@ proc spread {values} {
 
 # CLOCK SINKS
 # The tree builder puts hard macros on a macro tree of its own and ignores pin latencies, so the tile
-# pins are driven from the trunk by hand. The top's free registers go to a register tap at each row,
-# and the clock gates of clk to a gate tap beside it.
+# pins are driven from the trunk by hand. The top's registers and clock gates of clk are hung on
+# regional hubs below.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set tile_pins {}
@@ -123,6 +123,8 @@ set trunk_master BUFx24_ASAP7_75t_L
 set tap_master BUFx16f_ASAP7_75t_L
 set leaf_master BUFx8_ASAP7_75t_L
 set delay_master BUFx4_ASAP7_75t_L
+set repeat_master BUFx16f_ASAP7_75t_L
+set repeat_distance 60.0
 
 set net [clock_buffer clkbuf_trunk_entry $trunk_master $entry_x $centre_y $clock_net]
 set trunk_nets [list $clock_net $net]
@@ -153,11 +155,9 @@ foreach side {south north} {
 
 # TAPS
 # At each row the trunk buffer drives an LVT BUFx8 beside each tile clock pin (the driver that the
-# tile's sign-off assumes), a register tap, a gate tap, and an early tap for the clock gates that get
-# branch buffers below. The south band joins row 0.
+# tile's sign-off assumes) and a row tap for the top's registers. The south band joins row 0.
 set tap_ys [lsort -real [dict keys $row_nets]]
-set taps {}
-set early_taps {}
+set row_taps {}
 foreach y $tap_ys {
   set index [lsearch $tap_ys $y]
   set trunk_net [dict get $row_nets $y]
@@ -166,10 +166,7 @@ foreach y $tap_ys {
     set leaf_x [expr {[microns $x] < $spine_x ? $left_edge + 3.0 : $right_edge - 3.0}]
     $term connect [clock_buffer clkbuf_tile_[[$term getInst] getName] $leaf_master $leaf_x $y $trunk_net]
   }
-  dict set taps $y [list \
-    [clock_buffer clkbuf_top_tap_$index $tap_master $spine_x $y $trunk_net] \
-    [clock_buffer clkbuf_gate_tap_$index $tap_master $spine_x $y $trunk_net]]
-  dict set early_taps $y [clock_buffer clkbuf_early_tap_$index $tap_master $spine_x $y $trunk_net]
+  dict set row_taps $y [clock_buffer clkbuf_row_tap_$index $tap_master $spine_x $y $trunk_net]
 }
 
 proc nearest_row {term} {
@@ -185,27 +182,8 @@ proc nearest_row {term} {
   return $nearest
 }
 
-proc nearest_tap {term kind} {
-  global taps
-  return [lindex [dict get $taps [nearest_row $term]] $kind]
-}
-
-foreach term $register_sinks {
-  $term connect [nearest_tap $term 0]
-}
-foreach term $gate_sinks {
-  $term connect [nearest_tap $term 1]
-}
-
-# GATED TREES
-# The tree builder clones the driver of a named net whose sinks lie apart, and the clones' nets get no
-# tree. The clock gates of clk are therefore left out of it and drive leaf buffers of their own, each
-# for up to 20 registers within 60 um, found by splitting the registers in halves along the longer
-# side. A gate with more than six leaves, or with leaves over 80 um apart, drives branch buffers for
-# up to six leaves each, through repeaters every 110 um on the way to the farthest branch. Nearer
-# branches get as many repeaters, closer together, so that the branches end together. Such a gate is
-# moved to the middle of its leaves, clocked from an undelayed early tap of the nearest row, and gets
-# a delay of its own below.
+# GROUPING BY LOCATION
+# Items are lists {term x y ...} in database units.
 proc span {items} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -249,88 +227,117 @@ proc group_buffers {prefix master net items size} {
   return $buffers
 }
 
+proc regions {items limit} {
+  if {[llength $items] <= 1 || [span $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -integer -index $axis $items]
+  set cut [expr {[llength $items] / 2}]
+  return [concat [regions [lrange $items 0 [expr {$cut - 1}]] $limit] [regions [lrange $items $cut end] $limit]]
+}
 
-set buffer_count 0
-set own_taps {}
+proc centre {items} {
+  set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / [llength $items]}]
+  return [list $x $y]
+}
+
+# REGIONS
+# The scan chains link neighbouring registers whatever their clock gate, and such a link misses hold
+# at FF wherever the two clock paths part more than a few buffers above the registers, since the
+# derates then apply to the whole of both branches. The top's registers of each row, gated or not,
+# are therefore split into regions of at most region_span, each with a hub buffer at its centre. Below
+# a hub the region's free registers get a register tap and a tree of the tree builder, and every clock
+# gate with registers in the region gets a copy of its own there, with the same enables. A gate drives
+# leaf buffers of its own for up to 20 registers within 60 um, and branch buffers for up to six leaves
+# where it has more. Gated nets are never handed to the tree builder, which clones the driver of a
+# named net whose sinks lie apart and leaves the clones' nets without a tree.
+set region_span 100.0
+set row_items {}
+foreach term $register_sinks {
+  dict lappend row_items [nearest_row $term] [list $term {*}[lrange [$term getAvgXY] 1 2] free]
+}
 foreach term $gate_sinks {
   set gate [$term getInst]
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach load [$gated_net getITerms] {
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$load isInputSignal]} {
-      lappend loads [list $load {*}[lrange [$load getAvgXY] 1 2]]
+      dict lappend row_items [nearest_row $load] [list $load {*}[lrange [$load getAvgXY] 1 2] $gate]
     }
   }
-  set leaves [group_buffers clkbuf_gated_leaf $leaf_master $gated_net $loads 20]
-  if {[llength $leaves] > 6 || [span $leaves] > 80.0} {
-    set x [expr {[tcl::mathop::+ {*}[lmap item $leaves {lindex $item 1}]] / [llength $leaves]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $leaves {lindex $item 2}]] / [llength $leaves]}]
-    $gate setLocation $x $y
-  }
-  if {[llength $leaves] <= 6 && [span $leaves] <= 80.0} {
-    set master [expr {[llength $leaves] <= 2 ? "ICGx2_ASAP7_75t_L" : "ICGx4_ASAP7_75t_L"}]
-  } else {
-    set branches [group_buffers clkbuf_gated_branch $tap_master $gated_net $leaves 6]
-    set master [expr {[llength $branches] <= 2 ? "ICGx2_ASAP7_75t_L" : "ICGx4_ASAP7_75t_L"}]
-    lassign [$gate getLocation] gate_x gate_y
-    set count 0
-    foreach branch $branches {
-      lassign $branch input x y
-      set count [expr {max($count, int([microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] / 110.0))}]
-    }
-    if {$count == 0} {
-      set branches {}
-    }
-    foreach branch $branches {
-      lassign $branch input x y
-      set first [expr {1.0 / ($count + 1)}]
-      set last [expr {double($count) / ($count + 1)}]
-      delay_chain clkbuf_gated_repeater_[incr buffer_count] $gated_net [list $input] $count $tap_master \
-        [microns [expr {int($gate_x + $first * ($x - $gate_x))}]] [microns [expr {int($gate_y + $first * ($y - $gate_y))}]] \
-        [microns [expr {int($gate_x + $last * ($x - $gate_x))}]] [microns [expr {int($gate_y + $last * ($y - $gate_y))}]]
-    }
-    set early_net [dict get $early_taps [nearest_row $term]]
-    $term disconnect
-    $term connect $early_net
-    lappend own_taps $gate
-  }
-  $gate swapMaster [[ord::get_db] findMaster $master]
 }
-puts "[llength $gate_sinks] clock gates of clk, [llength $own_taps] of them clocked from the trunk"
 
-dict for {y nets} $taps {
-  set kept {}
-  foreach net $nets {
-    if {[llength [$net getITerms]] < 2} {
-      odb::dbInst_destroy [[$net getFirstOutput] getInst]
-      odb::dbNet_destroy $net
-    } else {
-      lappend kept $net
+set buffer_count 0
+set hubs {}
+set register_taps {}
+set copies {}
+dict for {y items} $row_items {
+  foreach region [regions $items $region_span] {
+    lassign [centre $region] x y_centre
+    set hub_net [clock_buffer clkbuf_hub_[llength $hubs] $tap_master [microns $x] [microns $y_centre] \
+      [dict get $row_taps $y]]
+    lappend hubs $hub_net
+    set owners {}
+    foreach item $region {
+      dict lappend owners [lindex $item 3] $item
+    }
+    dict for {owner members} $owners {
+      lassign [centre $members] x y_centre
+      if {$owner eq "free"} {
+        set net [clock_buffer clkbuf_register_tap_[llength $register_taps] $tap_master [microns $x] \
+          [microns $y_centre] $hub_net]
+        foreach item $members {
+          [lindex $item 0] disconnect
+          [lindex $item 0] connect $net
+        }
+        lappend register_taps $net
+        continue
+      }
+
+      # The first region of a gate keeps the gate, the others get copies.
+      set name [$owner getName]
+      if {[dict exists $copies $name]} {
+        set gate [odb::dbInst_create $block [$owner getMaster] ${name}_region_[dict get $copies $name]]
+        foreach pin {ENA SE} {
+          set net [[$owner findITerm $pin] getNet]
+          if {$net ne "NULL"} {
+            [$gate findITerm $pin] connect $net
+          }
+        }
+        set gated_net [odb::dbNet_create $block clknet_${name}_region_[dict get $copies $name]]
+        $gated_net setSigType CLOCK
+        [$gate findITerm GCLK] connect $gated_net
+      } else {
+        set gate $owner
+        set gated_net [[$gate findITerm GCLK] getNet]
+      }
+      dict incr copies $name
+      [$gate findITerm CLK] connect $hub_net
+      $gate setLocation [expr {int($x)}] [expr {int($y_centre)}]
+      $gate setPlacementStatus PLACED
+      set leaves [group_buffers clkbuf_gated_leaf $leaf_master $gated_net $members 20]
+      if {[llength $leaves] > 6 || [span $leaves] > 80.0} {
+        set leaves [group_buffers clkbuf_gated_branch $tap_master $gated_net $leaves 6]
+      }
+      set master [expr {[llength $leaves] <= 2 ? "ICGx2_ASAP7_75t_L" : "ICGx4_ASAP7_75t_L"}]
+      $gate swapMaster [[ord::get_db] findMaster $master]
     }
   }
-  dict set taps $y $kept
 }
-dict for {y net} $early_taps {
-  if {[llength [$net getITerms]] < 2} {
-    odb::dbInst_destroy [[$net getFirstOutput] getInst]
-    odb::dbNet_destroy $net
-  }
-}
+set copy_count [expr {[tcl::mathop::+ 0 {*}[dict values $copies]] - [dict size $copies]}]
+puts [format "%d hubs, %d register taps for %d free registers, %d clock gates of clk with %d copies" \
+  [llength $hubs] [llength $register_taps] [llength $register_sinks] [llength $gate_sinks] $copy_count]
 
 # TREES
 # Register taps, and the ordinary trees of reg_clk and tck with the nets behind reg_clk's gates
-set tree_nets {}
-foreach y $tap_ys {
-  foreach net [dict get $taps $y] {
-    if {[string match *top_tap* [$net getName]]} {
-      lappend tree_nets [$net getName]
-    }
-  }
-}
+set tree_nets [lmap net $register_taps {$net getName}]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set input [[$inst findITerm CLK] getNet]
-  if {$input eq "NULL" || [string match clknet_clkbuf_*_tap_* [$input getName]]} continue
+  if {$input eq "NULL" || [string match clknet_clkbuf_hub_* [$input getName]]} continue
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 lappend tree_nets reg_clk tck
@@ -342,6 +349,49 @@ set clones [lmap inst [$block getInsts] {expr {[string match *clone* [$inst getN
 if {[llength $clones]} {
   puts "cloned by the tree builder: $clones"
 }
+
+# REPEATERS
+# A long clock wire is slower at FF, relative to the buffers, than at SS, so a branch balanced by delay
+# buffers at SS ends late at FF. Every load further than repeat_distance from its driver below the
+# row buffers gets its own chain of repeaters, one per repeat_distance, so that each path is built of
+# buffer stages that scale alike between corners. Each chain starts beside the driver, since a driver
+# with wires to many chains in all directions is itself a long wire.
+set pending [lmap y $tap_ys {dict get $row_nets $y}]
+set below {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_tile_* [$inst getName]]} continue
+    set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+    if {$output eq "NULL" || ![string match {[BI][UC][FG]*} $master]} continue
+    set next [$output getNet]
+    if {$next ne "NULL"} {
+      lappend pending $next
+      lappend below $next
+    }
+  }
+}
+set repeaters 0
+foreach net $below {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found x0 y0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x1 y1
+    set distance [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    set count [expr {int(ceil($distance / $repeat_distance))}]
+    if {$count < 2} continue
+    set last [expr {double($count - 1) / $count}]
+    delay_chain clkbuf_repeater_[incr repeaters] $net [list $term] $count $repeat_master \
+      [microns $x0] [microns $y0] \
+      [microns [expr {int($x0 + $last * ($x1 - $x0))}]] [microns [expr {int($y0 + $last * ($y1 - $y0))}]]
+  }
+}
+puts "$repeaters clock wires repeated every $repeat_distance um"
 
 # BALANCE
 # Arrivals are judged without the SDC's derates, as the tree's own figures. The stage reads the
@@ -409,14 +459,14 @@ proc report_arrivals {label} {
 }
 report_arrivals "tree built"
 
-# A BUFx4 chained in front of a leaf or a tap adds about 30 ps at SS, and 24.5 ps in front of a
+# A BUFx4 chained in front of a leaf or a hub adds about 30 ps at SS, and 24.5 ps in front of a
 # tile's BUFx8.
 set unit 30.0
 set tile_unit 24.5
 
 # LEAF BALANCE
-# Under each tap, gated and free leaves end apart by a gate and a tree level, so each early leaf is
-# delayed towards the latest tenth of that tap's leaves. The few later leaves stay as they are.
+# Under each hub, gated and free leaves end apart by a gate, a tree level or a repeater, so each early
+# leaf is delayed towards the latest leaf of its hub. The hub's own delay below then centres them.
 proc registers_below {net} {
   set pins {}
   foreach term [$net getITerms] {
@@ -433,13 +483,8 @@ proc registers_below {net} {
 }
 
 set tap_pins {}
-foreach y $tap_ys {
-  foreach net [dict get $taps $y] {
-    dict set tap_pins [[[$net getFirstOutput] getInst] getName] [registers_below $net]
-  }
-}
-foreach gate $own_taps {
-  dict set tap_pins [$gate getName] [registers_below [[$gate findITerm GCLK] getNet]]
+foreach net $hubs {
+  dict set tap_pins [[[$net getFirstOutput] getInst] getName] [registers_below $net]
 }
 
 # Every count is taken before the first edit, since a reconnected pin drops its net's parasitics.
@@ -453,9 +498,9 @@ dict for {tap pins} $tap_pins {
   }]]
   if {![llength $names]} continue
   set lates [lsort -real [lmap name $names {latest [dict get $groups $name]}]]
-  set aim [lindex $lates [expr {int(0.9 * ([llength $lates] - 1))}]]
+  set aim [lindex $lates end]
   foreach name $names {
-    set count [expr {int(floor(($aim - [latest [dict get $groups $name]]) / $unit))}]
+    set count [expr {int(floor(($aim - [latest [dict get $groups $name]]) / $unit + 0.5))}]
     if {$count > 0} {
       lappend edits [list clkbuf_skew_[incr added] $name $count]
     }
@@ -468,10 +513,11 @@ foreach edit $edits {
 estimate_parasitics -placement
 report_arrivals "$added leaves delayed"
 
-# TILE PINS AND TAPS
+# TILE PINS AND HUBS
 # An early tile pin gets delay buffers in front of its leaf buffer to meet the latest one. Each
-# tap is then delayed so that its registers' mean lands on that pin plus the tile's mean insertion,
-# in two passes, since a chain in front of a tap is slower than one in front of a leaf.
+# hub is then delayed so that its registers' mean lands on that pin plus the tile's mean insertion,
+# in two passes, since a chain in front of a hub is slower than one in front of a leaf. The delay
+# sits above the hub, so that it is common to every register of the region.
 proc existing_chain {name} {
   set count 0
   while {[[ord::get_db_block] findInst ${name}_$count] ne "NULL"} {
@@ -538,6 +584,35 @@ dict for {tap pins} $tap_pins {
 foreach pin $tile_clock_pins {
   puts [format "  %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
+
+# Arrival at each corner, read from the tags of each pin, since a pin's arrival property is the
+# latest over both corners
+proc corner_arrivals {pins} {
+  foreach pin $pins {
+    get_property $pin arrival_max_rise
+  }
+  sta::redirect_string_begin
+  foreach pin $pins {
+    sta::report_tag_arrivals $pin
+  }
+  set text [sta::redirect_string_end]
+  set values {}
+  foreach line [split $text \n] {
+    if {[regexp {^ \^ max ([-0-9.]+) / \S+ \d+ (\S+) } $line -> value scene]} {
+      dict lappend values $scene $value
+    }
+  }
+  return $values
+}
+
+set reg_clk_pins [all_registers -clock reg_clk -clock_pins]
+foreach {label pins} [list "tile clock pins" $tile_clock_pins "top registers on clk" $register_pins \
+  "registers on reg_clk" $reg_clk_pins] {
+  dict for {scene values} [corner_arrivals $pins] {
+    puts [format "%s %s: %.1f to %.1f ps, mean %.1f" [string toupper $scene] $label {*}[spread $values] [mean $values]]
+  }
+}
+
 lassign [spread [arrivals $tile_clock_pins]] pin_first pin_last
 lassign [spread [arrivals $register_pins]] first last
 puts [format "root to flop through the tiles %.1f to %.1f ps (tile %.1f to %.1f ps)" \
