@@ -123,25 +123,32 @@ Global route and setup repair  -3.8        -179.4      0           47,011      2
 Detailed route
 --------------
 
-At eight threads the first iteration took 41 minutes (31 GB peak) and left 12,847 markers, mostly
-end-of-line keep-out, spacing and shorts on M2 and M3. The next iterations brought them down to 24,
-which then stood for three iterations::
+The first detailed route (eight threads) went from 12,847 markers to 24 in six iterations and was
+stopped in its seventh, on stubborn tiles, for lack of session time. The router writes nothing before
+it ends, so ``flow/lib/route.tcl`` now stops after iteration 9 and writes its database, and the few
+markers left go to the ECO stage. The second run, on the same global-route database and at the same
+thread count, repeated the first one's counts and ended at 18 markers (107 minutes of routing, 33 GB
+peak)::
 
-  [INFO DRT-0199]   Number of violations = 12847.   (iteration 0, 41.4 min)
-  [INFO DRT-0199]   Number of violations = 1156.    (iteration 1, 47.9 min)
-  [INFO DRT-0199]   Number of violations = 533.     (iteration 2, 10.8 min)
+  [INFO DRT-0199]   Number of violations = 12847.   (iteration 0, 35.2 min)
+  [INFO DRT-0199]   Number of violations = 1156.    (iteration 1, 35.9 min)
+  [INFO DRT-0199]   Number of violations = 533.     (iteration 2, 8.8 min)
   [INFO DRT-0199]   Number of violations = 43.      (iteration 3, 3.5 min)
-  [INFO DRT-0199]   Number of violations = 25.      (iteration 4)
-  [INFO DRT-0199]   Number of violations = 24.      (iteration 5)
-  [INFO DRT-0199]   Number of violations = 24.      (iteration 6)
+  [INFO DRT-0199]   Number of violations = 24.      (iterations 5 and 6)
+  [INFO DRT-0199]   Number of violations = 18.      (iterations 7 to 9, stubborn tiles)
   Viol/Layer          M3     M5     M6
-  Metal Spacing       12      0      0
+  Metal Spacing        6      0      0
   Rect Only            0      9      3
 
-The run was stopped five minutes into the seventh iteration (the first on stubborn tiles), since what
-was left of the session could not also take the final views and a sign-off run. The router writes
-nothing before it ends, so the top has no routed database yet. Where the 24 markers lie was not
-examined. The rectangle-only markers on M5 and M6 are the ones to look at first, since the top's own
-supply is on M1, M2 and M7 to M9, so those layers carry only signal wires and the tiles' pins and
-obstructions. The next route should write its database at a bounded iteration count
-(``-droute_end_iter``), so that a few stubborn markers cost an ECO and not the whole run.
+The 18 markers are of two kinds:
+
+- Rectangle-only shapes where the double-width trunk wires (non-default rule ``clock_trunk``) of
+  ``clk`` and ``clknet_clkbuf_trunk_centre`` turn or meet a via on M5 and M6: three at the ``clk`` pin
+  on the west edge (y = 496 um) and three each at two turns of the trunk over the spine (x = 171 um,
+  y = 551 and 725 um). The rule wants every shape on these layers to be a rectangle, and the router
+  leaves an L where a wide wire joins a narrower via enclosure.
+- Six spacing markers on M3 between a signal wire and a VSS via stack of the top's grid over the
+  spine (x = 155 to 177 um).
+
+Fill placed 2,009,866 filler cells, and the filled database is 583 MB. The reason for so many was
+not examined (the filler masters and their mix were not counted).

@@ -13,7 +13,10 @@ set_thread_count $route_threads
 set start [clock seconds]
 set drc_report $build_dir/7_route.drc.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $drc_report -verbose 1
+# At most nine iterations: the tile ends clean in five, and the top's last markers stood still
+# through its stubborn-tile iterations, so a bounded route writes its database and leaves those
+# few markers to the ECO stage.
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 9
 set route_seconds [expr {[clock seconds] - $start}]
 
 # The routed database is kept before fill, so that a failure later in the
