@@ -1,7 +1,7 @@
 Top clock tree at the fast corner
 =================================
 
-The top's tree of ``clk`` now ends within 60 ps at both corners and lets the clock-tree stage repair
+The top's tree of ``clk`` now ends within 55 ps at both corners and lets the clock-tree stage repair
 hold at FF with its own margin of 10 ps. All figures are placement estimates with clock wires on M5,
 taken on the tile views in use for the top, and arrivals are without the SDC's derates.
 
@@ -33,9 +33,9 @@ Fix
   stages that scale alike between corners. A chain that started 60 um out left the row tap driving
   wires in all directions, 56 ps of wire on its own.
 - The top's registers of each row, gated and free together, are split into regions of at most
-  100 um, each with a hub buffer at its centre. Below a hub the free registers get a register tap
+  60 um, each with a hub buffer at its centre. Below a hub the free registers get a register tap
   and a tree of the tree builder. Every clock gate with registers in the region gets a copy there,
-  with the same enables, so 68 gates of ``clk`` became 247 (31 hubs, 30 register taps).
+  with the same enables, so 68 gates of ``clk`` became 412 (62 hubs, 53 register taps).
 - Leaves under a hub are delayed to its latest leaf, and the balancing delay sits above the hub,
   where every register of the region shares it.
 - The script prints the arrivals at each corner, read from each pin's tags, since the arrival
@@ -48,16 +48,16 @@ Arrival in ps, minimum to maximum (mean), from the stage log::
 
   SS tile clock pins: 378.1 to 378.4 ps, mean 378.2
   FF tile clock pins: 278.6 to 278.9 ps, mean 278.8
-  SS top registers on clk: 641.5 to 701.2 ps, mean 665.9
-  FF top registers on clk: 430.2 to 488.6 ps, mean 449.1
+  SS top registers on clk: 643.8 to 694.8 ps, mean 666.1
+  FF top registers on clk: 432.7 to 485.1 ps, mean 449.7
 
 =============================  ==============================  ==============================
 Sinks                          Committed tree                  This revision
 =============================  ==============================  ==============================
 Tile clock pins, SS            378.7 to 385.0 (380.1)          378.1 to 378.4 (378.2)
 Tile clock pins, FF            279.0 to 283.8 (280.0)          278.6 to 278.9 (278.8)
-Top registers on clk, SS       638.3 to 729.4 (674.2)          641.5 to 701.2 (665.9)
-Top registers on clk, FF       426.4 to 551.3 (459.9)          430.2 to 488.6 (449.1)
+Top registers on clk, SS       638.3 to 729.4 (674.2)          643.8 to 694.8 (666.1)
+Top registers on clk, FF       426.4 to 551.3 (459.9)          432.7 to 485.1 (449.7)
 Registers on reg_clk, SS       171.8 to 175.5 (174.2)          171.8 to 175.5 (174.2)
 Registers on reg_clk, FF       100.4 to 104.9 (103.0)          100.4 to 104.9 (103.0)
 =============================  ==============================  ==============================
@@ -65,49 +65,57 @@ Registers on reg_clk, FF       100.4 to 104.9 (103.0)          100.4 to 104.9 (1
 The SS target is the latest tile pin plus the tile's mean insertion, 378.4 + 291.6 = 670.0 ps. The
 tile's own insertion at FF is estimated at 147 to 204 ps, from the ratio of the clock-tree-path arcs
 in its fast and slow views (0.60 on both the minimum and the maximum). The FF target is then about
-454 ps, and the top's registers have a mean of 449.1 ps there.
+454 ps, and the top's registers have a mean of 449.7 ps there.
 
 Scan links by the point where their clock paths part, SI hold slack at FF after the tree, with the
 SDC's derates, before repair:
 
-=============================  ==========  ==========  ==========
-Tree                           Links       Under 10    Negative
-=============================  ==========  ==========  ==========
-Committed tree                 10,575      6,891       5,573
-Repeaters, regional taps       10,575      6,815       5,764
-Hubs and gate copies           10,575      4,325       563
-=============================  ==========  ==========  ==========
+=============================  ==========  ==========  ==========  ==============
+Tree                           Links       Under 10    Negative    Spread SS, FF
+=============================  ==========  ==========  ==========  ==============
+Committed tree                 10,575      6,891       5,573       91, 125
+Repeaters, regional taps       10,575      6,815       5,764       60, 52
+Hubs, regions of 150 um        10,575      5,515       692         83, 64
+Hubs, regions of 100 um        10,575      4,325       563         60, 58
+Hubs, regions of 60 um         10,575      3,360       709         51, 52
+Hubs, regions of 40 um         10,575      2,786       949         96, 80
+=============================  ==========  ==========  ==========  ==============
 
-Stage run (``flow/lib/cts.tcl``, four threads, hold margin 10 ps)::
+Smaller regions keep more links under one hub with fewer buffers below it, but more links then
+cross between regions, where they part at the row tap. At 40 um the spread also grew, and the gate
+copies reached 607, so we kept 60 um. Driving the free registers' tree straight from the hub,
+without a register tap, left 4,178 links under 10 ps at 100 um and was dropped.
 
-  [INFO RSZ-0046] Found 9091 endpoints with hold violations.
-      final |       0 |    3922 |            0 |    +0.3% |  10.000 |   0.000 | ...
-  [INFO RSZ-0032] Inserted 3922 hold buffers.
+Stage run (``flow/lib/cts.tcl``, four threads, hold margin 10 ps), regions of 60 um::
 
-=============================  ==============  ==============  ==============
-Stage                          Committed tree  Regional taps   This revision
-=============================  ==============  ==============  ==============
-Hold margin (ps)               -1000           10              10
-Hold repair ends with          not run         RSZ-0064        met
-Hold buffers in the database   0               14,573          11,665
-Hold WNS at FF (ps)            -137.6          -73.5           +5.0
-Setup WNS at SS (ps)           +8.5            -5.4            +9.9
-Cells                          46,878          62,040          58,824
-=============================  ==============  ==============  ==============
+  [INFO RSZ-0046] Found 8217 endpoints with hold violations.
+      final |       0 |   10901 |            0 |    +0.3% |  10.002 |   0.000 | ...
+  [INFO RSZ-0032] Inserted 10901 hold buffers.
+
+=============================  ==============  ==============  ==============  ==============
+Stage                          Committed tree  Regional taps   Regions 100 um  Regions 60 um
+=============================  ==============  ==============  ==============  ==============
+Hold margin (ps)               -1000           10              10              10
+Hold repair ends with          not run         RSZ-0064        met             met
+Hold buffers in the database   0               14,573          11,665          10,901
+Hold WNS at FF (ps)            -137.6          -73.5           +5.0            +2.8
+Setup WNS at SS (ps)           +8.5            -5.4            +9.9            +7.8
+Cells                          46,878          62,040          58,824          58,656
+=============================  ==============  ==============  ==============  ==============
 
 The committed tree was run without hold repair, after a run at the stage's margin had stopped at
 RSZ-0060 with 14,174 buffers. The second column is the tree with repeaters and regional register
-taps but without hubs. The tool's count in RSZ-0032 is short of what the database holds (3,922
-against 11,665 cells named ``hold*``, and 229 against 14,573 in the second run), so the table gives
-the database's. The
-stage took 15 minutes (tree 125 s, repair 253 s) and peaked at 5.5 GB.
+taps but without hubs. Buffers are counted in the database as cells named ``hold*``, since the
+tool's RSZ-0032 line gave fewer in two of the runs (229 against 14,573, and 3,922 against 11,665).
+The last stage took 16 minutes (tree 174 s, repair 271 s) and peaked at 5.5 GB.
 
 Open
 ----
 
-- 11,665 hold buffers is still well above what we aimed for. By source, 4,865 are on paths from
-  the top's own registers, 4,207 on paths from tile outputs and 2,593 on input ports and their
-  buffers. By end, 4,693 are in front of SI pins. The tile paths land on top registers that are centred on the tile's
+- 10,901 hold buffers is still well above what we aimed for. By source, 4,079 are on paths from
+  the top's own registers, 4,218 on paths from tile outputs and 2,604 on input ports and their
+  buffers. By end, 3,868 are in front of SI pins. The tile and port paths part from the top's
+  registers at the row buffer or the clk pin, so the derates cover the whole of both branches. The tile paths land on top registers that are centred on the tile's
   mean at SS. Clocking the registers that capture from the tiles earlier was not tried.
 - Root to flop through a tile is 378.4 + 339.9 = 718 ps against the limit of 595 ps, as before.
 - The copies of the clock gates have not been through sign-off's equivalence or shift simulation.

@@ -256,7 +256,7 @@ proc centre {items} {
 # leaf buffers of its own for up to 20 registers within 60 um, and branch buffers for up to six leaves
 # where it has more. Gated nets are never handed to the tree builder, which clones the driver of a
 # named net whose sinks lie apart and leaves the clones' nets without a tree.
-set region_span 100.0
+set region_span 60.0
 set row_items {}
 foreach term $register_sinks {
   dict lappend row_items [nearest_row $term] [list $term {*}[lrange [$term getAvgXY] 1 2] free]
