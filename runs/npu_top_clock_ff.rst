@@ -52,7 +52,7 @@ Arrival in ps, minimum to maximum (mean), from the stage log::
   FF top registers on clk: 432.7 to 485.1 ps, mean 449.7
 
 =============================  ==============================  ==============================
-Sinks                          Committed tree                  This revision
+Sinks                          Previous tree                   This revision
 =============================  ==============================  ==============================
 Tile clock pins, SS            378.7 to 385.0 (380.1)          378.1 to 378.4 (378.2)
 Tile clock pins, FF            279.0 to 283.8 (280.0)          278.6 to 278.9 (278.8)
@@ -73,7 +73,7 @@ SDC's derates, before repair:
 =============================  ==========  ==========  ==========  ==============
 Tree                           Links       Under 10    Negative    Spread SS, FF
 =============================  ==========  ==========  ==========  ==============
-Committed tree                 10,575      6,891       5,573       91, 125
+Previous tree                  10,575      6,891       5,573       91, 125
 Repeaters, regional taps       10,575      6,815       5,764       60, 52
 Hubs, regions of 150 um        10,575      5,515       692         83, 64
 Hubs, regions of 100 um        10,575      4,325       563         60, 58
@@ -93,7 +93,7 @@ Stage run (``flow/lib/cts.tcl``, four threads, hold margin 10 ps), regions of 60
   [INFO RSZ-0032] Inserted 10901 hold buffers.
 
 =============================  ==============  ==============  ==============  ==============
-Stage                          Committed tree  Regional taps   Regions 100 um  Regions 60 um
+Stage                          Previous tree   Regional taps   Regions 100 um  Regions 60 um
 =============================  ==============  ==============  ==============  ==============
 Hold margin (ps)               -1000           10              10              10
 Hold repair ends with          not run         RSZ-0064        met             met
@@ -103,7 +103,7 @@ Setup WNS at SS (ps)           +8.5            -5.4            +9.9            +
 Cells                          46,878          62,040          58,824          58,656
 =============================  ==============  ==============  ==============  ==============
 
-The committed tree was run without hold repair, after a run at the stage's margin had stopped at
+The previous tree was run without hold repair, after a run at the stage's margin had stopped at
 RSZ-0060 with 14,174 buffers. The second column is the tree with repeaters and regional register
 taps but without hubs. Buffers are counted in the database as cells named ``hold*``, since the
 tool's RSZ-0032 line gave fewer in two of the runs (229 against 14,573, and 3,922 against 11,665).
