@@ -49,3 +49,13 @@ sdc = ["constraints/npu_top/mbist.sdc"]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, open while their launching clock is low, where a chain passes between clk and reg_clk, from the top to a tile, from tile to tile and from tile 7 to the scan_out port"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]", "m_axis_tdata[64]", "m_axis_tdata[65]", "m_axis_tdata[66]", "m_axis_tdata[67]", "m_axis_tdata[68]", "m_axis_tdata[69]", "m_axis_tdata[70]", "m_axis_tdata[71]", "m_axis_tdata[72]", "m_axis_tdata[73]", "m_axis_tdata[74]", "m_axis_tdata[75]", "m_axis_tdata[76]", "m_axis_tdata[77]", "m_axis_tdata[78]", "m_axis_tdata[79]", "m_axis_tdata[80]", "m_axis_tdata[81]", "m_axis_tdata[82]", "m_axis_tdata[83]", "m_axis_tdata[84]", "m_axis_tdata[85]", "m_axis_tdata[86]", "m_axis_tdata[87]", "m_axis_tdata[88]", "m_axis_tdata[89]", "m_axis_tdata[90]", "m_axis_tdata[91]", "m_axis_tdata[92]", "m_axis_tdata[93]", "m_axis_tdata[94]", "m_axis_tdata[95]", "m_axis_tdata[96]", "m_axis_tdata[97]", "m_axis_tdata[98]", "m_axis_tdata[99]", "m_axis_tdata[100]", "m_axis_tdata[101]", "m_axis_tdata[102]", "m_axis_tdata[103]", "m_axis_tdata[104]", "m_axis_tdata[105]", "m_axis_tdata[106]", "m_axis_tdata[107]", "m_axis_tdata[108]", "m_axis_tdata[109]", "m_axis_tdata[110]", "m_axis_tdata[111]", "m_axis_tdata[112]", "m_axis_tdata[113]", "m_axis_tdata[114]", "m_axis_tdata[115]", "m_axis_tdata[116]", "m_axis_tdata[117]", "m_axis_tdata[118]", "m_axis_tdata[119]", "m_axis_tdata[120]", "m_axis_tdata[121]", "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[124]", "m_axis_tdata[125]", "m_axis_tdata[126]", "m_axis_tdata[127]"]
+reason = "bits 127 to 49 of every output beat are 0 in both beat formats of the interface specification (result and end-of-group beats)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "register accesses are word-aligned, so reg_addr[1:0] is ignored, and the only writable register (CONFIG) holds 5 bits, so reg_wdata[31:5] is never stored"

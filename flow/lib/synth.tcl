@@ -22,8 +22,9 @@ setattr -unset init
 hierarchy -check -top $design_top
 
 # Clock gates are kit cells instantiated in npu_clock_gate, so they survive
-# flattening as they are.
-synth -top $design_top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# flattening as they are. State machines keep their RTL encoding, since a
+# recoded one has no register partner in sign-off's comparison with the RTL.
+synth -top $design_top -flatten -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # Cells take the names of the wires they drive, so registers keep their RTL names
