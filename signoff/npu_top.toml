@@ -59,3 +59,49 @@ reason = "bits 127 to 49 of every output beat are 0 in both beat formats of the 
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "register accesses are word-aligned, so reg_addr[1:0] is ignored, and the only writable register (CONFIG) holds 5 bits, so reg_wdata[31:5] is never stored"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack_toggle_reg", "request_toggle_reg", "mbist_done_reg", "mbist_refused_reg", "mbist_running_reg", "start_request_reg"]
+reason = "register-port request and acknowledge toggles, MBIST status levels into tck, and the TAP's MBIST start (one tck period long) into clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write_reg", "request_word[*]_reg", "request_data[*]_reg"]
+to = ["u_registers.command_write_reg", "u_registers.command_word[*]_reg", "u_registers.command_data[*]_reg"]
+reason = "the register-port command is held in reg_clk from before its request toggle until the acknowledge, and clk takes it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data[*]_reg"]
+to = ["reg_rdata[*]_reg"]
+reason = "read data is held in clk from before the acknowledge toggle until the next request, and reg_clk takes it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in each domain it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_in_reg.stage2_reg", "u_reg_reset.stage2_reg"]
+reason = "each domain's synchronized reset is passed to the other domain's reset synchronizer, so that both halves of the register port are held in reset while either reset is active"
+
+[[crossing]]
+scheme = "static"
+from = ["gen_row[*].u_status.fail[*]_reg"]
+to = ["u_tap.data_next[*]_reg", "u_tap.data_shift[*]_reg"]
+reason = "the MBIST fail flags change only while a run is in progress and are read through MBIST_RESULT after the TAP has seen the synchronized done flag, as the test protocol requires"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["start_request_reg", "tdo_reg", "u_tap.instruction[*]_reg", "u_tap.state[*]_reg"]
+reason = "trst_n resets the TAP state machine and instruction register asynchronously so that the TAP resets with tck stopped; IEEE 1149.1 keeps tck still while trst_n is released"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_0_1"]
+to = ["u_tile0.scan_in"]
+reason = "a scan path from the lockup latch after chain 0's reg_clk flops into tile 0; it carries data only in shift mode, where the latch holds each bit for the low half of the shift clock"
