@@ -103,18 +103,45 @@ only: the extractor's corner is not one of the timing corners, so the extracted 
 neither. The final stage now reads the SPEF into each corner, as sign-off does.
 
 Two SRAM write-data inputs then missed hold by up to 6.6 ps at FF. An ECO stage on the routed database
-(``flow/lib/eco.tcl``, ``make npu_tile-eco``) was written for them: hold repair with the block's 10 ps
-margin on the extracted parasitics, the routed cells locked while the new ones are legalized, and the
-wires of the new cells' nets destroyed. Repair added 264 buffers and touched 524 nets::
+(``flow/lib/eco.tcl``, ``make npu_tile-eco``) was written for them. Its first run extracted the
+parasitics in its own session, which drops the router's patches from the database, and its detailed
+route then stood at 918,168 markers at 60% of its first iteration, so it was stopped.
 
-  [INFO RSZ-0046] Found 278 endpoints with hold violations.
-  ECO: 264 new cells, 524 nets routed again
+The stage was reworked after the first full sign-off run, whose misses it now also takes on:
 
-Its detailed route then assigned tracks to every net of the block (305,000 wires) and stood at 918,168
-markers at 60% of its first iteration, so it was stopped. The incremental global route had printed
-nothing, so the router worked from the stored guides of every net rather than the 524 touched ones.
-The ECO stage is not part of the final chain until it routes only what it changed. The final views
-come from the routed database without it, and the two hold misses stand in sign-off's record.
+- Extraction runs in a session of its own (``flow/lib/extract.tcl``, ``7_route.spef``), and the ECO
+  reads the routed database as the router left it.
+- Clock slew. All 21 register clock pins over 60 ps at TT hang on one leaf buffer,
+  ``clkbuf_leaf_67_clk_regs``, whose 25 registers lie across 143 um of the tile (the worst sink saw
+  108 ps). A second leaf, ``clkbuf_leaf_0_clk_regs``, spans 132 um at 59.7 ps. Every leaf whose
+  sinks span more than 100 um is cut into groups of at most 60 um, and each group but the nearest gets
+  a copy of the leaf buffer beside it, driven from the leaf's own input, so no register gains a stage.
+  This made 9 copies.
+- IR drop. The worst drops (4.35 mV on VDD, 4.13 mV on VSS) are at BUFx16f SRAM clock buffers that sit
+  beside a macro's side edge, where the M5 strap nearest the macro is cut by the halo and the cell's
+  rails run about 4 um to a whole strap. The 14 such buffers move one strap pitch (5.4 um) away from
+  the macro along their row.
+- Slew and hold. repair_design found the 2 slow nets and added 4 buffers; hold repair at the block's
+  10 ps margin found 310 endpoints (worst -26.3 ps, a scan input, once the clock copies were in) and
+  added 354 buffers.
+- Nets whose pins changed, or whose cells moved or were resized, lose their wires, and so do nets
+  named in the route's markers: 697 nets in all, with 367 new cells.
+
+Its detailed route (eight threads, 21 GB) did not keep to those nets. It worked over the whole tile in
+every iteration, as the full route does, and ended in an error in its third::
+
+  [INFO DRT-0199]   Number of violations = 916.   (iteration 0, 23.6 min)
+  [INFO DRT-0199]   Number of violations = 412.   (iteration 1, about 24 min)
+  [ERROR DRT-1231] Pin g_lane\[6\].u_lane.g_slot\[0\].storage\[10\]_reg/SI does not have access point
+
+Whether the ECO had touched that pin's net was not checked (the run wrote no database). The known
+way round the error is to destroy that net's wires as well and route again, which costs another hour at this rate, so the ECO
+stays out of the chain to the final views in this pass. Detailed placement legalized all 381 new and
+moved cells (0.2% more area), and whether they cure the clock slew and the IR drop is not yet
+known, since nothing after the route was run. The final views come from the routed database without
+the ECO, and the tile's four misses stand in sign-off's record. A full route of the tile takes 77
+minutes, so putting the leaf split and the SRAM buffer placement into the clock stage and routing
+again is the likely cheaper course.
 
 =============================  ==========  ==========  ==========  ==========  ==========
 Stage                          WNS SS      Hold FF     Overflow    Cells       Area (um2)

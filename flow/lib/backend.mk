@@ -7,6 +7,7 @@ $(1)_clock ?= flow/$(1)/clock.tcl
 $(1)_backend ?= flow/$(1)/backend.tcl
 $(1)_scan ?= flow/lib/scan_stitch.tcl
 $(1)_gds_in ?=
+$(1)_final_from ?= 7_route
 $(1)_backend_env = $$($(1)_env) SDC="$$($(1)_flow_sdc)" CLOCK=$$($(1)_clock) BACKEND=$$($(1)_backend)
 
 build/$(1)/4_scan.inputs: build/$(1)/3_place.odb FORCE
@@ -47,9 +48,15 @@ build/$(1)/7_route.odb: build/$(1)/7_route.inputs
 	  || (tail -20 build/$(1)/logs/7_route.log | cut -c1-400; exit 1)
 	@grep -E '^(drc|wire|design)' build/$(1)/7_route.rpt
 
-# Hold repair on the extracted routed block, as an ECO: new cells only, their nets routed again
-build/$(1)/8_eco.inputs: build/$(1)/7_route.odb FORCE
-	@$(STAMP) $$@ "$(TOOLS)" "$(FLOW_HOME)" -- build/$(1)/7_route.odb \
+# ECO on the extracted routed block: clock leaves split, SRAM clock buffers moved, slew and hold
+# repaired, and the changed nets routed again. Extraction runs in a session of its own. Not yet in
+# the chain to the final views (runs/npu_tile_route.rst).
+build/$(1)/7_route.spef: build/$(1)/7_route.odb flow/lib/extract.tcl
+	$$($(1)_backend_env) $(OPENROAD_RUN) flow/lib/extract.tcl > build/$(1)/logs/7_extract.log 2>&1 \
+	  || (tail -20 build/$(1)/logs/7_extract.log | cut -c1-400; exit 1)
+
+build/$(1)/8_eco.inputs: build/$(1)/7_route.odb build/$(1)/7_route.spef FORCE
+	@$(STAMP) $$@ "$(TOOLS)" "$(FLOW_HOME)" -- build/$(1)/7_route.odb build/$(1)/7_route.spef build/$(1)/7_route.drc.rpt \
 	  $$($(1)_flow_sdc) $$($(1)_sdc) $$($(1)_common) $$($(1)_backend) flow/lib/eco.tcl
 
 build/$(1)/8_eco.odb: build/$(1)/8_eco.inputs
@@ -59,12 +66,13 @@ build/$(1)/8_eco.odb: build/$(1)/8_eco.inputs
 
 # FINAL VIEWS
 # Database, DEF, netlist, SDC and SPEF from the routed block, then its GDS.
-build/$(1)/final/$(1).inputs: build/$(1)/7_route.odb FORCE
-	@$(STAMP) $$@ "$(TOOLS)" "$(FLOW_HOME)" -- build/$(1)/7_route.odb \
+build/$(1)/final/$(1).inputs: build/$(1)/$$($(1)_final_from).odb FORCE
+	@$(STAMP) $$@ "$(TOOLS)" "$(FLOW_HOME)" -- build/$(1)/$$($(1)_final_from).odb \
 	  $$($(1)_flow_sdc) $$($(1)_sdc) $$($(1)_common) flow/lib/finish.tcl
 
 build/$(1)/final/$(1).odb: build/$(1)/final/$(1).inputs
-	$$($(1)_backend_env) $(OPENROAD_RUN) flow/lib/finish.tcl > build/$(1)/logs/9_final.log 2>&1 \
+	$$($(1)_backend_env) FINAL_FROM=$$($(1)_final_from) $(OPENROAD_RUN) flow/lib/finish.tcl \
+	  > build/$(1)/logs/9_final.log 2>&1 \
 	  || (tail -20 build/$(1)/logs/9_final.log | cut -c1-400; exit 1)
 	@grep -E '^(cells|wns|tns|hold)' build/$(1)/final/$(1).rpt
 

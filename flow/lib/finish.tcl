@@ -1,6 +1,6 @@
 source $::env(FLOW_LIB)/common.tcl
 
-read_stage_db 7_route
+read_stage_db $::env(FINAL_FROM)
 set sdc_files $::env(SDC)
 set ::clock_tree_built 1
 read_constraints $sdc_files
