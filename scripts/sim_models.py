@@ -51,12 +51,14 @@ def write_srams(out_dir):
 
 # CELL MODELS
 # Without their specify blocks the sequential cells' delayed_* nets are
-# undriven, so each gets a plain assign from its pin.
+# undriven, so each gets an assign from its pin. Every pin but the clock is
+# delayed by 10 ps: with zero-delay clock buffers a register deeper in the tree
+# would otherwise take its neighbour's new value in the same edge.
 def undelayed(match):
     ports = [port.strip() for port in match.group(2).split(",")]
     body = SPECIFY.sub("", match.group(3))
-    assigns = "".join(f"\tassign delayed_{port} = {port};\n" for port in ports
-                      if re.search(rf"\bdelayed_{port}\b", body))
+    assigns = "".join(f"\tassign {'' if port == 'CLK' else '#0.01 '}delayed_{port} = {port};\n"
+                      for port in ports if re.search(rf"\bdelayed_{port}\b", body))
     return f"module {match.group(1)} ({match.group(2)});{body}{assigns}endmodule"
 
 
