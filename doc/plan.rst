@@ -481,3 +481,11 @@ The RTL is frozen at commit 9991bad. Both levels were synthesized, placed and ta
 end from it, and the last change (the arming of the tile's write assertion, which synthesis drops)
 left the synthesized tile netlist byte for byte as it was. From here an RTL change needs a reason from
 a report, a review or a failing test, written in its commit message.
+
+Changes since the freeze:
+
+- The tile's write check declares its edge counter in a form that Icarus accepts, under
+  ``__ICARUS__``, since the four-state reset run had stopped building at 9991bad. Synthesis and
+  Verilator read the same text as before, and the synthesized tile netlist is byte-identical.
+- Synthesis keeps state machines in their RTL encoding (a flow setting, not an RTL change), so that
+  sign-off's comparison with the RTL finds a partner for every register of the top.

@@ -148,8 +148,14 @@ module npu_tile #(
   // Two lanes share each weight buffer, so LANES must be even. The write check runs in the action of
   // that assertion because synthesis drops assertions whole, whereas any variable it sees, even an
   // unused one, renumbers the mapped netlist.
+  // Icarus takes no lifetime keyword here, and synthesis renumbers its netlist for a static variable.
   initial assert (LANES % 2 == 0) begin
+`ifdef __ICARUS__
+    logic [3:0] reset_edges;
+    reset_edges = '0;
+`else
     automatic logic [3:0] reset_edges = '0;
+`endif
     forever @(posedge clk) begin
       if (!reset && reset_edges == 4'd8) begin
         assert (!(group_active && (act_write || weight_write)));
