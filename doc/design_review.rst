@@ -89,8 +89,8 @@ First review
      - ``clk`` enters on the west edge at mid-height of the tile stack, with a trunk from the middle of
        the spine (512 um at most). LVT clock buffers. Split 200 ps top, 320 ps tile, 75 ps spare.
      - Tile clock-tree run (225 to 313 ps from the pin, routed), top clock-tree run (631 to 734 ps
-       root to flop at the estimate, a miss: ``runs/npu_top_route.rst``); flat insertion on the
-       routed top not yet run
+       root to flop at the estimate: ``runs/npu_top_route.rst``), flat insertion on the routed top
+       (545 to 682 ps root to flop, skew 137 ps, both misses: ``scripts/check_clock_tree.tcl``)
    * - R10
      - At 1.7 to 2.1 W/mm2, with each bump modelled as one point, the top's drop read 2.9 to 3.6%
        against its share of 1.8%. Alternating rails also put each rail's bumps about 71 um apart.

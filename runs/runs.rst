@@ -21,12 +21,19 @@ Top, scan stitched         scan             -70.8     -2,721    +2.3      n/a   
 Top, clock tree            clock tree       +8.5      0         -137.6    n/a         n/a        263,231     4e7e380
 Top, global route          global route     -3.8      -7        -179.4    0           n/a        263,255     4e7e380
 Top, detailed route        stopped, it. 7   n/a       n/a       n/a       0           24         n/a         4e7e380
+Top, detailed route        detailed route   +1.5      0         -130.7    0           18         263,255     8a9ca4f
+Tile, ECO reworked         stopped, it. 2   n/a       n/a       n/a       n/a         412        n/a         b284157
+Top clock tree at FF       clock tree       +7.8      0         +2.8      n/a         n/a        n/a         3a846c6
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
 clock tree run has no hold repair (see ``runs/npu_top_route.rst``). Area is the cells and macros that
 the placement report counts (the top's includes its eight tiles). Figures up to global route use
 estimated parasitics, and the routed tile's come from its extracted parasitics, all with the flow's own
-SDC (``scan_en`` free, no derate). The DRC count is the router's. The ECO run was stopped at 60% of
-its first iteration, and the top's detailed route in its seventh iteration, where the marker counts
-stood.
+SDC (``scan_en`` free, no derate). The DRC count is the router's. The first ECO run was stopped at 60% of
+its first iteration, and the first top detailed route in its seventh iteration, where the marker counts
+stood. The second top route ran to its bounded end on the same global-route database and was extracted
+for the row's figures, with hold still unrepaired. The reworked ECO stopped on DRT-1231 in its third
+iteration (``runs/npu_tile_route.rst``). The clock-tree row at FF is a trial of the next top tree on a
+copy of the scan-stitched top, with hold repair at 10 ps (10,901 buffers, ``runs/npu_top_clock_ff.rst``);
+it has not been routed.

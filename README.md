@@ -7,7 +7,7 @@ design is eight hardened tiles (`npu_tile`, 8 lanes, 16 activation banks and 4 w
 each, 160 SRAM macros in all) and a top level (`npu_top`) with the 512-bit broadcast, the drain and
 requantization, the register port, the TAP and the MBIST controller.
 
-![Placed top with its eight tiles](runs/npu_top_place.png)
+![Routed top with its eight tiles](runs/npu_top_route.png)
 
 The specification is in `doc/plan.rst`, what is seen at the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the views, clocks, power
@@ -15,56 +15,80 @@ and test protocol for integration in `doc/integration.rst`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at 9991bad. The tile is routed with no router marker,
-has a GDS that passes DRC and LVS, and has had two full `signoff run`s. They pass 23 checks and miss
-four (hold, slew, clock slew and IR drop), each listed in `signoff/pending`; the second recorded the
-main figures in `runs/signoff.csv`. The top has its scan chains
-through the tiles, a clock tree after the plan and a global route without overflow. Its first
-detailed route came down to 24 router markers and was stopped in its seventh iteration, so the top has
-no routed database, GDS or sign-off run yet.
+The design is not signed off. The RTL is frozen at 9991bad. Both levels are routed, have a GDS and
+have had a full `signoff run`, and every miss is listed in `signoff/pending`.
+
+- The tile is routed with no router marker, and its GDS passes DRC and LVS. Its two full runs pass 23
+  checks and miss four (hold, slew, clock slew and IR drop); the second recorded the main figures in
+  `runs/signoff.csv`.
+- The top is routed with 18 router markers left (`runs/npu_top_route.rst`), on tile views from the
+  tile's global-route database, and its GDS holds the routed tile. Its full run reads views of the
+  routed tile. Hold was not repaired at the top in this pass, so the run misses hold by up to 120 ps;
+  its LVS, grid, power and gate-level runs pass. The run and its misses are in
+  `runs/npu_top_signoff.rst`.
+- The next top clock tree, balanced at both corners, lets hold repair finish (10,901 buffers) and
+  is committed, but not yet routed (`runs/npu_top_clock_ff.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, lowest tile between fills | at least 5.6 entries a cycle | 6.151 | tile sign-off bench, 358e1fd |
 | Throughput per lane | at least 0.7 | 0.769 | tile sign-off bench, 358e1fd |
 | Activation latency from request | at most 5 cycles | 5 cycles (C0 to C4) | tile RTL, `doc/plan.rst` |
-| Bench runs on the RTL | all pass | 12 of 12 at both levels | CI dry run, 57275c6 |
-| Gate-level runs, synthesized and final tile netlist | all pass | 24 of 24 | tile sign-off, 358e1fd |
-| Coverage, lines and branches | at least 90% | 99.4%, 99.3% | tile sign-off, 358e1fd |
-| Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 85.0% (control 90.0% at 4c4fe55); top 100%, 90.0% | tile sign-off, 358e1fd; CI dry run, 57275c6; mutant run, 4c4fe55 |
+| Bench runs on the RTL | all pass | 12 of 12 at the tile, 17 of 17 at the top | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
+| Coverage, lines and branches | at least 90% | tile 99.4%, 99.3% | tile sign-off, 358e1fd |
+| Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 85.0% (control 90.0% at 4c4fe55); top 100%, 90.0% | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
 | Tile cells | estimate 25,000, ceiling 50,000 | 27,290 synthesized, 35,100 routed | tile sign-off, 358e1fd |
-| Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,741 synthesized, 46,878 after the clock tree | `runs/npu_top_route.rst`, 4e7e380 |
+| Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,741 synthesized, 47,011 routed | `runs/npu_top_route.rst`, 8a9ca4f |
 | Tile outline and utilization | 1:1.5 at 52% | 145.8 x 218.7 um, 52% placed, 54.1% routed | `runs/npu_tile_signoff.rst` |
 | Tile setup, SS, extracted, 5% OCV | no violation in four modes | +25.0 ps | tile sign-off, 358e1fd |
 | Tile hold, FF, extracted | no violation in four modes | -6.6 ps, 7 of 14,132 endpoints (open) | tile sign-off, 358e1fd |
+| Top setup, SS, extracted, 5% OCV | no violation in four modes | +14.0 ps (shift), +19.0 ps (func) | top sign-off, 8a9ca4f |
+| Top hold, extracted | no violation in four modes | -119.5 ps in func, -462.0 ps in shift (open, not repaired) | top sign-off, 8a9ca4f |
 | Tile slew, clock slew | Liberty's and 60 ps | 6 pins at up to 0.347 ns, 21 clock pins at up to 108 ps (open) | tile sign-off, 358e1fd |
-| Tile DRC, LVS, routing | clean | clean, 0 router markers | tile sign-off, 358e1fd |
-| Tile static IR drop | 0.4% | 0.62% with SRAM power doubled; see `runs/npu_tile_signoff.rst` | tile sign-off, 358e1fd |
-| SLVT share | at most 35% | tile 9.3% routed, top 8.4% after global route | `scripts/check_vt_share.py`, routing reports |
-| Four-state reset, `tck` held | no unknown control output | pass on RTL | `scripts/reset_xcheck.sh`, ecb9fc0 |
+| DRC, LVS | clean | tile clean, top LVS clean (DRC in `runs/npu_top_signoff.rst`) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
+| Tile static IR drop | 0.4% | 0.62% (open); see `runs/npu_tile_signoff.rst` | tile sign-off, 358e1fd |
+| SLVT share | at most 35% | tile 9.3%, top 8.4%, routed | `scripts/check_vt_share.py`, 8a9ca4f |
+| Four-state reset, `tck` held | no unknown control output | RTL passes; routed netlists leave `scan_out` unknown (open) | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists at 8a9ca4f |
 | Tile clock insertion and skew | at most 350 ps, 100 ps | 225 to 313 ps, skew 88 ps, extracted | `scripts/check_clock_tree.tcl` on the final tile, 358e1fd |
-| Chip clock insertion | at most 595 ps root to flop | 631 to 734 ps at the clock-tree estimate (open) | `runs/npu_top_route.rst`, 4e7e380 |
+| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 545 to 682 ps, skew 137 ps, routed and extracted (open) | `scripts/check_clock_tree.tcl` on the routed top, 8a9ca4f |
 | Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.30% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 358e1fd |
-| Scan chains, top | 8 within 5%, lockup latches | segments of 1,300 or 1,301, chains of 7,724 to 7,733, 73 lockup latches, scan wire 4.5% estimated | `runs/npu_top_route.rst`, 4e7e380 |
+| Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,300 or 1,301, chains of 7,724 to 7,733, 73 lockup latches, scan wire 4.11% routed; shift simulation of every chain passes on the routed netlists | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 8a9ca4f |
 | MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the synthesized netlists, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 0b6d533 |
 
 Figures are from the runs and commits named. SRAM timing and power rest on the typical-only fakeram
-views, so every figure that crosses a macro is an estimate.
+views, so every figure that crosses a macro is an estimate. The top's figures at 8a9ca4f come from
+the database routed by that commit's route stage from the global-route database of 4e7e380, with the
+tile's views from its global-route database; the routed top's netlist, SPEF and GDS carry the routed
+tile of 358e1fd.
 
 ### Open
 
-- Tile: hold at 7 SRAM write-data inputs, slew at 6 pins, clock slew at 21 register clock pins and
-  the IR drop (`signoff/pending`). The ECO stage that should mend the first two rerouted every net on
-  its first run and is not in the flow yet.
-- Top clock tree: the flat insertion misses 595 ps, and the tree's skew at FF leaves about 8,800 hold
-  misses, which the clock-tree stage could not repair within its buffer limit. Hold is not repaired in
-  this pass (`flow/npu_top/backend.tcl`), and the misses are listed in `signoff/pending`. See
-  `runs/npu_top_route.rst`.
-- Top: the detailed route (stopped at 24 markers, 12 spacing on M3 and 12 rectangle-only on M5 and M6;
-  see `runs/npu_top_route.rst`), GDS, the full sign-off run, flat timing across the hierarchy, and the
-  scan shift and MBIST simulations on the final netlists (`signoff/pending`).
-  The top was built on tile views from the tile's global-route database; its sign-off reads views of
-  the routed tile, and `make` rebuilds the top on those.
+- Top hold: not repaired in this pass. The next tree (`runs/npu_top_clock_ff.rst`) balances the top at
+  both corners and lets repair finish, but with 10,901 buffers, so the area and the route need a new
+  look. In shift mode the reg_clk-to-clk functional D pins are timed too, since both clocks are the
+  tester clock there, and miss hold by up to 462 ps.
+- Chip clock insertion misses 595 ps (682 ps routed), and the skew root to flop is 137 ps.
+- Top: 18 router markers (rectangle-only on the clock trunk's double-width wires on M5 and M6, and
+  M3 spacing to VSS via stacks over the spine).
+- Top equivalence: sign-off's `[[inserted]]` takes top-level ports only, so the tiles' `scan_in`
+  pins, which the top's chains drive after placement, count as 64 differing macro inputs (a 'tool:'
+  row). The scan shift simulation of every chain on the routed netlists stands in for them.
+- Top RTL comparison: the routed top was synthesized with its state machines recoded. Synthesis now
+  keeps their encoding, and a new synthesis passes the comparison; the top must be built again.
+- The four-state reset run of the routed netlists leaves `scan_out` unknown, since every chain ends on
+  a data register without reset. The bench counts `scan_out` among the control outputs, and it stays
+  a listed miss until the port is gated.
+- Flat timing across the hierarchy misses in every mode (`signoff/pending`), from the unrepaired hold,
+  the shift-mode crossings above, and the scan links from tile 3 to tile 4, whose SI pins are timed in
+  functional modes as well.
+- Tile: hold at 7 SRAM write-data inputs, slew at 6 pins, clock slew at 21 register clock pins under
+  one leaf buffer, and the IR drop at SRAM clock buffers beside the macros (`signoff/pending`). The
+  reworked ECO stage (`make npu_tile-eco`) makes the fixes, but its route worked over the whole tile
+  and stopped on DRT-1231 in its third iteration, so it is not in the final chain
+  (`runs/npu_tile_route.rst`).
+- MBIST on the routed netlists was not run to its end in this pass (the run was stopped to keep memory
+  for the top's sign-off run).
 - The top is 2.8 times its cell estimate; the drain buffers and row registers set it (see
   `runs/trial_synthesis.rst`).
 - Mutant survivors, each answered by reasoning and not yet by a test: at the top, row 3's broadcast
@@ -94,7 +118,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_H
 | `make npu_top-place` | Top synthesis, floorplan with the eight tiles, and placement |
 | `make signoff` | Both levels to GDS, `signoff run` of every check at each level, the own checks and the hand-off views; hours, never in CI |
 | `make handoff` | GDS, netlist, DEF, SDC and SPEF of both levels, the tile's LEF and Liberty, and the top's LEF and Liberty (`doc/integration.rst`) |
-| `make npu_tile-eco` | Hold repair on the routed tile as an ECO; not yet in the chain to the final views (see `runs/npu_tile_route.rst`) |
+| `make npu_tile-eco` | ECO on the routed tile: wide clock leaves split, SRAM clock buffers moved off the macro edges, slew and hold repair; not yet in the chain to the final views (see `runs/npu_tile_route.rst`) |
 | `make early-npu_tile` | `signoff run --early` on the placed tile |
 | `make check-floorplan` | The placed databases against the floorplan targets |
 | `make -k checks` | The project's own checks on the final databases and netlists: four-state reset, Vt share, utilization, clock tree, scan chains, scan shift, MBIST, flat timing |
