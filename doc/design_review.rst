@@ -97,8 +97,9 @@ First review
      - high
      - Bumps modelled as points on the M9 straps under each pad, rails in a checkerboard, wide and
        dense M8 and M9 straps. Split 0.4% tile and 2.0% top, 2.4% at workload power.
-     - Signoff ir on the tile (0.62% against 0.4%, a local miss: ``runs/npu_tile_signoff.rst``); the
-       top's ir and the early grid-only top run not yet run
+     - Signoff ir on the tile (0.62% against 0.4%, a local miss: ``runs/npu_tile_signoff.rst``) and on
+       the routed top with its tiles' own power (2.99% on VDD and 2.80% on VSS against 2.0%, worst at
+       tile pins, a miss: ``runs/npu_top_signoff.rst``); the early grid-only top run not run
    * - R11
      - Eight drain buses registered at every row needed about 1,650 vertical wires at the south end of
        the spine and brought the top to 20,000 to 25,000 cells.

@@ -36,7 +36,7 @@ have had a full `signoff run`, and every miss is listed in `signoff/pending`.
 | Activation latency from request | at most 5 cycles | 5 cycles (C0 to C4) | tile RTL, `doc/plan.rst` |
 | Bench runs on the RTL | all pass | 12 of 12 at the tile, 17 of 17 at the top | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
-| Coverage, lines and branches | at least 90% | tile 99.4%, 99.3% | tile sign-off, 358e1fd |
+| Coverage, lines and branches | at least 90% | tile 99.4%, 99.3%; top 99.8%, 99.8% | tile sign-off, 358e1fd; CI dry run, 0f10feb |
 | Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 85.0% (control 90.0% at 4c4fe55); top 100%, 90.0% | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
 | Tile cells | estimate 25,000, ceiling 50,000 | 27,290 synthesized, 35,100 routed | tile sign-off, 358e1fd |
 | Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,741 synthesized, 47,011 routed | `runs/npu_top_route.rst`, 8a9ca4f |
@@ -46,15 +46,15 @@ have had a full `signoff run`, and every miss is listed in `signoff/pending`.
 | Top setup, SS, extracted, 5% OCV | no violation in four modes | +14.0 ps (shift), +19.0 ps (func) | top sign-off, 8a9ca4f |
 | Top hold, extracted | no violation in four modes | -119.5 ps in func, -462.0 ps in shift (open, not repaired) | top sign-off, 8a9ca4f |
 | Tile slew, clock slew | Liberty's and 60 ps | 6 pins at up to 0.347 ns, 21 clock pins at up to 108 ps (open) | tile sign-off, 358e1fd |
-| DRC, LVS | clean | tile clean, top LVS clean (DRC in `runs/npu_top_signoff.rst`) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
-| Tile static IR drop | 0.4% | 0.62% (open); see `runs/npu_tile_signoff.rst` | tile sign-off, 358e1fd |
+| DRC, LVS | clean | tile clean; top LVS clean, top DRC not finished (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
+| Static IR drop | tile 0.4%, top 2.0% | tile 0.62%, top 2.99% (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
 | SLVT share | at most 35% | tile 9.3%, top 8.4%, routed | `scripts/check_vt_share.py`, 8a9ca4f |
 | Four-state reset, `tck` held | no unknown control output | RTL passes; routed netlists leave `scan_out` unknown (open) | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists at 8a9ca4f |
 | Tile clock insertion and skew | at most 350 ps, 100 ps | 225 to 313 ps, skew 88 ps, extracted | `scripts/check_clock_tree.tcl` on the final tile, 358e1fd |
 | Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 545 to 682 ps, skew 137 ps, routed and extracted (open) | `scripts/check_clock_tree.tcl` on the routed top, 8a9ca4f |
 | Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.30% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 358e1fd |
 | Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,300 or 1,301, chains of 7,724 to 7,733, 73 lockup latches, scan wire 4.11% routed; shift simulation of every chain passes on the routed netlists | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 8a9ca4f |
-| MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the synthesized netlists, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 0b6d533 |
+| MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists of both levels, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 8a9ca4f |
 
 Figures are from the runs and commits named. SRAM timing and power rest on the typical-only fakeram
 views, so every figure that crosses a macro is an estimate. The top's figures at 8a9ca4f come from
@@ -69,6 +69,10 @@ tile of 358e1fd.
   look. In shift mode the reg_clk-to-clk functional D pins are timed too, since both clocks are the
   tester clock there, and miss hold by up to 462 ps.
 - Chip clock insertion misses 595 ps (682 ps routed), and the skew root to flop is 137 ps.
+- Top static IR drop: 2.99% on VDD and 2.80% on VSS against the top's share of 2.0%, worst at tile
+  pins. Top slew: 375 pins over the limit at SS, worst at the `tck` root buffer (0.56 ns).
+- Top DRC: the full run was stopped after about three hours with 183 of its 672 DRC windows done;
+  the check needs a run of its own.
 - Top: 18 router markers (rectangle-only on the clock trunk's double-width wires on M5 and M6, and
   M3 spacing to VSS via stacks over the spine).
 - Top equivalence: sign-off's `[[inserted]]` takes top-level ports only, so the tiles' `scan_in`
@@ -87,8 +91,6 @@ tile of 358e1fd.
   reworked ECO stage (`make npu_tile-eco`) makes the fixes, but its route worked over the whole tile
   and stopped on DRT-1231 in its third iteration, so it is not in the final chain
   (`runs/npu_tile_route.rst`).
-- MBIST on the routed netlists was not run to its end in this pass (the run was stopped to keep memory
-  for the top's sign-off run).
 - The top is 2.8 times its cell estimate; the drain buffers and row registers set it (see
   `runs/trial_synthesis.rst`).
 - Mutant survivors, each answered by reasoning and not yet by a test: at the top, row 3's broadcast
