@@ -23,8 +23,9 @@ have had a full `signoff run`, and every miss is listed in `signoff/pending`.
   `runs/signoff.csv`.
 - The top is routed with 18 router markers left (`runs/npu_top_route.rst`), on tile views from the
   tile's global-route database, and its GDS holds the routed tile. Its full run reads views of the
-  routed tile. Hold was not repaired at the top in this pass, so the run misses hold by up to 120 ps;
-  its LVS, grid, power and gate-level runs pass. The run and its misses are in
+  routed tile. Hold was not repaired at the top in this pass, so the run misses hold by up to 120 ps
+  in func, and setup misses on the scan links between tiles; its LVS, grid, power, gate-level runs and
+  mutants pass. It was stopped before its DRC could finish. The run and its misses are in
   `runs/npu_top_signoff.rst`.
 - The next top clock tree, balanced at both corners, lets hold repair finish (10,901 buffers) and
   is committed, but not yet routed (`runs/npu_top_clock_ff.rst`).
@@ -43,8 +44,8 @@ have had a full `signoff run`, and every miss is listed in `signoff/pending`.
 | Tile outline and utilization | 1:1.5 at 52% | 145.8 x 218.7 um, 52% placed, 54.1% routed | `runs/npu_tile_signoff.rst` |
 | Tile setup, SS, extracted, 5% OCV | no violation in four modes | +25.0 ps | tile sign-off, 358e1fd |
 | Tile hold, FF, extracted | no violation in four modes | -6.6 ps, 7 of 14,132 endpoints (open) | tile sign-off, 358e1fd |
-| Top setup, SS, extracted, 5% OCV | no violation in four modes | +14.0 ps (shift), +19.0 ps (func) | top sign-off, 8a9ca4f |
-| Top hold, extracted | no violation in four modes | -119.5 ps in func, -462.0 ps in shift (open, not repaired) | top sign-off, 8a9ca4f |
+| Top setup, SS, extracted, 5% OCV | no violation in four modes | -495.1 ps in func and capture on 51 scan links between tiles, met otherwise (open) | top sign-off, 8a9ca4f |
+| Top hold, extracted | no violation in four modes | -119.5 ps in func (6,933 endpoints at SS), -462.0 ps in shift (open, not repaired) | top sign-off, 8a9ca4f |
 | Tile slew, clock slew | Liberty's and 60 ps | 6 pins at up to 0.347 ns, 21 clock pins at up to 108 ps (open) | tile sign-off, 358e1fd |
 | DRC, LVS | clean | tile clean; top LVS clean, top DRC not finished (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
 | Static IR drop | tile 0.4%, top 2.0% | tile 0.62%, top 2.99% (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
@@ -64,6 +65,9 @@ tile of 358e1fd.
 
 ### Open
 
+- Top setup on the scan links between tiles in func and capture (-495.1 ps from tile 3 to tile 4),
+  since the tile's views carry their `scan_in` arcs into every mode; the flow's SDC leaves these links
+  out of setup, and sign-off's does not.
 - Top hold: not repaired in this pass. The next tree (`runs/npu_top_clock_ff.rst`) balances the top at
   both corners and lets repair finish, but with 10,901 buffers, so the area and the route need a new
   look. In shift mode the reg_clk-to-clk functional D pins are timed too, since both clocks are the
@@ -71,7 +75,7 @@ tile of 358e1fd.
 - Chip clock insertion misses 595 ps (682 ps routed), and the skew root to flop is 137 ps.
 - Top static IR drop: 2.99% on VDD and 2.80% on VSS against the top's share of 2.0%, worst at tile
   pins. Top slew: 375 pins over the limit at SS, worst at the `tck` root buffer (0.56 ns).
-- Top DRC: the full run was stopped after about three hours with 183 of its 672 DRC windows done;
+- Top DRC: the full run was stopped after 3 hours 13 minutes with about 220 of its 672 DRC windows done;
   the check needs a run of its own.
 - Top: 18 router markers (rectangle-only on the clock trunk's double-width wires on M5 and M6, and
   M3 spacing to VSS via stacks over the spine).
