@@ -15,8 +15,10 @@ and test protocol for integration in `doc/integration.rst`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at 9991bad. Both levels are routed, have a GDS and
-have had a full `signoff run`, and every miss is listed in `signoff/pending`.
+The design is not signed off. The RTL is frozen at 9991bad (changes since then in `doc/plan.rst`).
+Both levels are routed and have a GDS. The tile has had two full `signoff run`s, and the top one that
+was stopped before its DRC and a few timing checks ended. Every miss found is listed in
+`signoff/pending`.
 
 - The tile is routed with no router marker, and its GDS passes DRC and LVS. Its two full runs pass 23
   checks and miss four (hold, slew, clock slew and IR drop); the second recorded the main figures in
