@@ -14,6 +14,7 @@ SUPPLY = ("POWER", "GROUND")
 REPEATERS = {
     re.compile(r"^(BUF|HB\d|INV)"): ("A", "Y"),
     re.compile(r"^(DLL|DHL)"): ("D", "Q"),
+    re.compile(r"^AND2"): ("A", "Y"),                  # scan-out gate, scan_en on B
 }
 
 
@@ -189,6 +190,15 @@ for index, flops, _, blocks in chains:
         faults.append(f"chain {index} passes {len(blocks)} of the {len(scan_blocks)} blocks with scan ports")
     if abs(deviation) > MAX_IMBALANCE_PCT:
         faults.append(f"chain {index} has {len(flops)} flops, {deviation:+.1f}% from the mean, limit {MAX_IMBALANCE_PCT:g}%")
+
+# SCAN INPUTS
+# The top leaves out setup on the links into a tile's scan_in pins outside shift, which holds only
+# while each scan_in reaches nothing but the scan input of its chain's first element.
+for start in starts:
+    _, nets = follow(start.getNet())
+    shared = [net.getName() for net, _, functional in nets if functional]
+    if shared:
+        faults.append(f"{start.getName()} also drives functional logic on net {shared[0]}")
 
 # SCAN WIRE
 # A net that serves only the chain counts whole. On a net shared with

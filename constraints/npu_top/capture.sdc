@@ -20,3 +20,9 @@ set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clock
 set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# SCAN LINKS BETWEEN TILES
+# A tile's scan_in pins reach only the scan inputs of its first flops, which scan_en deselects in this
+# mode, so the links from the top's lockup latches carry no data here. Only setup is left out, since
+# the back end repairs hold on these links for shift.
+set_false_path -setup -to [get_pins {u_tile*/scan_in[*]}]

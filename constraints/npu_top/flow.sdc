@@ -9,8 +9,3 @@ unset_case_analysis [get_ports scan_en]
 # period. At the core period its wire to the far segments in the spine (up to
 # 800 um) is not a real path, so only its setup is left out here.
 set_false_path -setup -from [get_ports {scan_in[*]}]
-
-# The chains pass from tile to tile through lockup latches, and shift times these links at its 10 ns
-# period. The link from tile 3 at the head of the left column to tile 4 at the foot of the right one
-# cannot be met at the core period and never runs at it, so only its setup is left out here.
-set_false_path -setup -to [get_pins {u_tile*/scan_in[*]}]

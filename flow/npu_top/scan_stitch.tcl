@@ -203,6 +203,11 @@ proc beside_flop {inst} {
 # Chain i: scan_in[i], top segment i with a latch at each change of clock,
 # a latch, chain i of tiles 0 to 7 with a latch after each tile, and the
 # scan_out[i] port buffer. Every top flop inverts (SDFH has QN only).
+set gate_master [$db findMaster AND2x2_ASAP7_75t_[lindex $flavours 0]]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_en_net eq "NULL"} {
+  error "scan_en is not connected"
+}
 set tie_nets {}
 set segment_lengths {}
 set chain_lengths {}
@@ -271,7 +276,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # The RTL ties each scan_out port low through a buffer, which now takes
   # the last latch. That latch stands at the buffer and not at tile 7,
   # because at the core period the port's output delay leaves under 300 ps
-  # after the latch opens, too little for the wire from tile 7.
+  # after the latch opens, too little for the wire from tile 7. An AND with
+  # scan_en sits between them and keeps the port low outside shift, as in
+  # the RTL, because the chain ends on tile flops without reset.
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set drivers [lmap term [$port_net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
   if {[llength $drivers] != 1 || ![string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
@@ -282,7 +289,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   dict set tie_nets [[$buffer_input getNet] getName] 1
   $buffer_input disconnect
   set clock_net [[[lindex $tiles end] findITerm clk] getNet]
-  $buffer_input connect [lockup_latch scan_lockup_${chain}_$latch_count $clock_net $net {*}[$buffer getLocation]]
+  set net [lockup_latch scan_lockup_${chain}_$latch_count $clock_net $net {*}[$buffer getLocation]]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_en_net
+  set net [odb::dbNet_create $block scan_out_gate_${chain}_y]
+  [$gate findITerm Y] connect $net
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+  $buffer_input connect $net
 
   puts $chain_file "chain$chain scan_in\[$chain\] scan_out\[$chain\] [join $names]"
 }
