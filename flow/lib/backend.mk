@@ -8,6 +8,7 @@ $(1)_backend ?= flow/$(1)/backend.tcl
 $(1)_scan ?= flow/lib/scan_stitch.tcl
 $(1)_gds_in ?=
 $(1)_final_from ?= 7_route
+$(1)_cts_inputs ?=
 $(1)_backend_env = $$($(1)_env) SDC="$$($(1)_flow_sdc)" CLOCK=$$($(1)_clock) BACKEND=$$($(1)_backend)
 
 build/$(1)/4_scan.inputs: build/$(1)/3_place.odb FORCE
@@ -20,9 +21,10 @@ build/$(1)/4_scan.odb: build/$(1)/4_scan.inputs
 	@grep -E '^(chain|cells|utilization|wns|tns|hold)' build/$(1)/4_scan.rpt
 
 # Clock tree, then setup and hold repair at both corners on the built tree
-build/$(1)/5_cts.inputs: build/$(1)/4_scan.odb FORCE
+build/$(1)/5_cts.inputs: build/$(1)/4_scan.odb $$($(1)_cts_inputs) FORCE
 	@$(STAMP) $$@ "$(TOOLS)" "$(FLOW_HOME)" "NUM_THREADS=$(NUM_THREADS)" -- build/$(1)/4_scan.odb \
-	  $$($(1)_flow_sdc) $$($(1)_sdc) $$($(1)_common) $$($(1)_clock) $$($(1)_backend) flow/lib/cts.tcl
+	  $$($(1)_flow_sdc) $$($(1)_sdc) $$($(1)_common) $$($(1)_clock) $$($(1)_backend) flow/lib/cts.tcl \
+	  $$($(1)_cts_inputs)
 
 build/$(1)/5_cts.odb: build/$(1)/5_cts.inputs
 	$$($(1)_backend_env) $(OPENROAD_RUN) flow/lib/cts.tcl > build/$(1)/logs/5_cts.log 2>&1 \

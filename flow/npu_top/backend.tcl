@@ -1,7 +1,7 @@
 # CLOCK TREE
-# The top's registers are balanced to the tile's registers, so the tree needs the tile's own insertion
-# from its clk pin (one line "tile_insertion_ps MIN MAX", at SS).
-set tile_insertion_file build/npu_tile/5_cts.clock
+# The top's registers are balanced to the tile's registers, so the tree needs the routed tile's own
+# insertion from its clk pin (one line "tile_insertion_ps MIN MAX", at SS).
+set tile_insertion_file build/npu_tile/final/npu_tile.clock
 set clock_wire_layer M5
 
 # TIMING REPAIR

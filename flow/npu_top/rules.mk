@@ -28,6 +28,14 @@ $(TILE_VIEWS)/npu_tile.lef: $(TILE_VIEWS)/npu_tile_slow.lib
 .PHONY: npu_tile-abstract
 npu_tile-abstract: $(tile_views)
 
+# TILE CLOCK INSERTION
+# The top's tree balances its registers to the routed tile's insertion from its clk pin at SS. The
+# figure is written even when the check misses a limit, which make checks reports.
+build/npu_tile/final/npu_tile.clock: build/npu_tile/final/npu_tile.odb scripts/check_clock_tree.tcl
+	CLOCK_DB=$< SPEF=build/npu_tile/final/SS.spef FIGURES=$@.tmp $(OPENROAD_RUN) scripts/check_clock_tree.tcl \
+	  > build/npu_tile/logs/9_clock.log 2>&1 || grep -q '^tile_insertion_ps' $@.tmp
+	mv $@.tmp $@
+
 # TOP FLOW
 # The shared stages, with the tile as a hard macro whose ports come from its Liberty view. A new tile
 # view reruns the top from its floorplan on.
@@ -40,6 +48,7 @@ build/npu_top/1_synth.inputs: $(tile_views)
 # TOP BACK END
 # The top stitches its chains through the tiles, so it has a scan stage of its own.
 npu_top_scan := flow/npu_top/scan_stitch.tcl
+npu_top_cts_inputs := build/npu_tile/final/npu_tile.clock
 npu_top_gds_in := build/npu_tile/final/npu_tile.gds
 $(eval $(call block_backend,npu_top))
 
