@@ -24,4 +24,4 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # A tile's scan_in pins reach only the scan inputs of its first flops, which scan_en deselects in this
 # mode, so the links from the top's lockup latches carry no data here. Only setup is left out, since
 # the back end repairs hold on these links for shift.
-set_false_path -setup -to [get_pins {u_tile*/scan_in[*]}]
+set_false_path -setup -through [get_pins {u_tile*/scan_in[*]}]

@@ -12,11 +12,5 @@ set_case_analysis 1 [get_ports test_mode]
 
 source constraints/npu_top/npu_top.sdc
 
-# CORE AND REGISTER-PORT CROSSINGS
 # The tester drives clk and reg_clk from one 100 MHz clock in shift, so the chains' crossings between
-# them, which end on scan inputs through lockup latches, are timed like any other path. The
-# functional crossings end on D pins, which carry no shifted data: every scan flop takes its scan
-# input while scan_en is high, and the handshake synchronizers are off the chains. Their hold is
-# left out here, as in the functional modes.
-set_false_path -hold -from [get_clocks reg_clk] -through [get_pins -hierarchical {*/D}] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -through [get_pins -hierarchical {*/D}] -to [get_clocks reg_clk]
+# them, through lockup latches, are timed like any other path and get no exception here.
