@@ -24,6 +24,9 @@ Top, detailed route        stopped, it. 7   n/a       n/a       n/a       0     
 Top, detailed route        detailed route   +1.5      0         -130.7    0           18         263,255     8a9ca4f
 Tile, ECO reworked         stopped, it. 2   n/a       n/a       n/a       n/a         412        n/a         b284157
 Top clock tree at FF       clock tree       +7.8      0         +2.8      n/a         n/a        n/a         3a846c6
+Tile, rebuilt              detailed route   n/a       0         -6.6      0           0          16,826      a98a423
+Top rebuilt, clock tree    clock tree       -2.7      -3        +3.5      n/a         n/a        n/a         b5a036e
+Top rebuilt, global route  global route     -19.1     -36       +3.2      0           n/a        n/a         b5a036e
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -37,3 +40,5 @@ for the row's figures, with hold still unrepaired. The reworked ECO stopped on D
 iteration (``runs/npu_tile_route.rst``). The clock-tree row at FF is a trial of the next top tree on a
 copy of the scan-stitched top, with hold repair at 10 ps (10,901 buffers, ``runs/npu_top_clock_ff.rst``);
 it has not been routed.
+The rebuilt rows come from the build on a new machine (``runs/npu_top_rebuild.rst``). The rebuilt
+tile's setup figure was not read at the flow stage, and its other figures match the routed tile.

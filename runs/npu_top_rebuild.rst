@@ -1,0 +1,84 @@
+Top rebuilt on a new machine
+============================
+
+The build folder did not survive a move to a new machine, so both levels were built again from the
+committed files. The tile came back as before. The top was built with the balanced clock tree of
+``runs/npu_top_clock_ff.rst`` and with hold repair on, through global route, and its detailed route was
+started by hand. Stages ran at four threads, detailed routing at eight.
+
+Tile
+----
+
+``make npu_tile-final`` rebuilt the tile in about 40 minutes. Every figure we compared matches the routed
+tile of 358e1fd, so its sign-off record (``runs/npu_tile_signoff.rst``) still describes it:
+
+==============================  ==============================
+Figure                          Rebuilt tile
+==============================  ==============================
+Cells synthesized, placed       27,290, 28,320
+Chains                          803 (0 to 6), 804 (7)
+Detailed route                  1,480 s, 0 router markers
+Area, utilization               16,826 um2, 54%
+Hold at FF, flow SDC            -6.6 ps (TNS -12.6)
+Scan wire, routed               3.30% (13,575 of 411,403 um)
+Insertion from clk pin, SS      225.0 to 313.1 ps
+==============================  ==============================
+
+Changes before the top was built
+--------------------------------
+
+- The top's clock stage read the tile's insertion from a file that only an earlier hand run had
+  written, so a clean ``make`` stopped there (``couldn't open "build/npu_tile/5_cts.clock"``). The
+  file is now a make product, written by the clock check from the final tile and its SS parasitics
+  (``build/npu_tile/final/npu_tile.clock``), and the top's clock stage is stamped on its content.
+- ``scan_out`` is gated by ``scan_en`` in the scan stitch, so the port is low outside shift, as in the
+  RTL. The chain check passes an AND2 on the chain.
+- func, capture and mbist leave out setup on the links into the tiles' ``scan_in`` pins, which reach
+  only SI pins and carry no data while ``scan_en`` is low. The chain check now fails when a
+  ``scan_in`` port has a functional load. It was run once on a copy of the tile with ``scan_in[3]``
+  joined to a NAND2 input and failed:
+  ``FAIL scan_chains: scan_in[3] also drives functional logic on net scan_in[3]``.
+- The first form of that exception (``-to`` the pins) stopped CI's top synthesis check, since the
+  tile views that CI writes from the placed tile have no scan arcs (``STA-1551 ... is not a valid
+  endpoint``). It is now written with ``-through``. CI's early run then found that the exception
+  matches no path before the chains are stitched, since the synthesized netlist ties those pins low.
+  That item is a listed early row in ``signoff/pending``.
+- A shift-mode hold exception on D pins between ``clk`` and ``reg_clk`` was tried and taken out
+  again. CI's early run found it matches no path. The scan flops' D checks carry the condition
+  ``!SE`` in the Liberty, so shift mode already drops them. The shift hold miss of the last
+  sign-off run at those D pins is therefore not yet explained, and it stays listed.
+
+The top database below was built with the ``-to`` form, which covers the same paths. A clean
+``make`` reruns the top from synthesis on the committed form.
+
+Top stages
+----------
+
+======================  ========  ========  ========  ========  ========  ===================
+Stage                   Cells     WNS (ps)  TNS (ps)  Hold      Overflow  Note
+======================  ========  ========  ========  ========  ========  ===================
+Synthesis               41,328    +257.6    0         -14.5     n/a       no wires
+Placement               44,169    -171.2    -3,492    -8.0      n/a       before repair
+Scan                    44,921    -178.9    -4,524    -1.5      n/a       1,300 flops a segment
+Clock tree, repaired    56,173    -2.7      -2.7      +3.5      n/a       9,067 hold buffers
+Global route, repaired  57,713    -19.1     -36.4     +3.2      0         81% utilization
+======================  ========  ========  ========  ========  ========  ===================
+
+The worst paths at placement are the top's 32-bit lane error counters
+(``u_registers.lane_errors[7][0]`` to ``[7][31]``, -171.2 ps), which setup repair in the clock stage
+closed. After global route the worst is a merge buffer path from row 2 to row 1 (-19.1 ps), then five
+requantization paths under 5 ps. Hold repair met at the stage's 10 ps margin with 9,067 buffers::
+
+  [INFO RSZ-0032] Inserted 9067 hold buffers.
+  Total         10944038       1930789           17.64%             0 /  0 /  0
+
+The tree gives the tile clock pins 378.1 to 378.4 ps at SS and the top's registers 621.3 to 724.0 ps
+(mean 648.2), at the placement estimate. With the tile's own 225.0 to 313.1 ps, root to flop through
+a tile is 603 to 692 ps, so the 595 ps insertion limit is still missed by the trunk to the tile pins.
+
+Not done
+--------
+
+The detailed route of this database was started by hand after global route and had not ended when
+this record was written. No sign-off run, DRC, extraction or own check has been run on the rebuilt
+top, so every top figure in ``signoff/pending`` still comes from the run at 8a9ca4f.

@@ -29,8 +29,11 @@ was stopped before its DRC and a few timing checks ended. Every miss found is li
   in func, and setup misses on the scan links between tiles; its LVS, grid, power, gate-level runs and
   mutants pass. It was stopped before its DRC could finish. The run and its misses are in
   `runs/npu_top_signoff.rst`.
-- The next top clock tree, balanced at both corners, lets hold repair finish (10,901 buffers) and
-  is committed, but not yet routed (`runs/npu_top_clock_ff.rst`).
+- After a move to a new machine both levels were built again from the committed files
+  (`runs/npu_top_rebuild.rst`). The tile came back unchanged. The top, with the tree balanced at
+  both corners, reached global route with hold met (+3.2 ps, 9,067 hold buffers), setup -19.1 ps and
+  no overflow. Its detailed route and sign-off run are not done, so the top figures below are still
+  those of 8a9ca4f.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -68,12 +71,12 @@ tile of 358e1fd.
 ### Open
 
 - Top setup on the scan links between tiles in func and capture (-495.1 ps from tile 3 to tile 4),
-  since the tile's views carry their `scan_in` arcs into every mode; the flow's SDC leaves these links
-  out of setup, and sign-off's does not.
+  since the tile's views carry their `scan_in` arcs into every mode. The func, capture and mbist SDC
+  now leave out the setup of these links (b189259), which no sign-off run has judged yet.
 - Top hold: not repaired in this pass. The next tree (`runs/npu_top_clock_ff.rst`) balances the top at
-  both corners and lets repair finish, but with 10,901 buffers, so the area and the route need a new
-  look. In shift mode the reg_clk-to-clk functional D pins are timed too, since both clocks are the
-  tester clock there, and miss hold by up to 462 ps.
+  both corners and lets repair finish (9,067 buffers in the rebuilt top), and its route is not done.
+  In shift mode the reg_clk-to-clk functional D pins missed hold by up to 462 ps, although the
+  Liberty's D checks hold only while SE is low. The cause is not found yet.
 - Chip clock insertion misses 595 ps (682 ps routed), and the skew root to flop is 137 ps.
 - Top static IR drop: 2.99% on VDD and 2.80% on VSS against the top's share of 2.0%, worst at tile
   pins. Top slew: 375 pins over the limit at SS, worst at the `tck` root buffer (0.56 ns).
@@ -87,8 +90,8 @@ tile of 358e1fd.
 - Top RTL comparison: the routed top was synthesized with its state machines recoded. Synthesis now
   keeps their encoding, and a new synthesis passes the comparison; the top must be built again.
 - The four-state reset run of the routed netlists leaves `scan_out` unknown, since every chain ends on
-  a data register without reset. The bench counts `scan_out` among the control outputs, and it stays
-  a listed miss until the port is gated.
+  a data register without reset. The scan stitch now gates the port with `scan_en` (82598da), which
+  has not yet been run on routed netlists.
 - Flat timing across the hierarchy misses in every mode (`signoff/pending`), from the unrepaired hold,
   the shift-mode crossings above, and the scan links from tile 3 to tile 4, whose SI pins are timed in
   functional modes as well.
