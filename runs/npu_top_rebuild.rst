@@ -76,9 +76,25 @@ The tree gives the tile clock pins 378.1 to 378.4 ps at SS and the top's registe
 (mean 648.2), at the placement estimate. With the tile's own 225.0 to 313.1 ps, root to flop through
 a tile is 603 to 692 ps, so the 595 ps insertion limit is still missed by the trunk to the tile pins.
 
+Detailed route
+--------------
+
+The detailed route of this database was run by hand with the stage's script (``flow/lib/route.tcl``,
+eight threads), since ``make`` would have rebuilt the top from synthesis on the committed SDC form. It
+ended in 66 minutes (3,965 s) with 21 router markers, at a peak of 44 GB, close to the machine's 47 GB::
+
+  [INFO DRT-0199]   Number of violations = 21.
+  [INFO DRT-0267] cpu time = 06:37:49, elapsed time = 01:04:23, memory = 41303.55 (MB), peak = 44153.34 (MB)
+  Design area 264248 um^2 81% utilization.
+
+The markers are of the two kinds left by the first routed top: 15 rectangle-only faults on the clock
+trunk's double-width wires (``clk`` at its west pin on M5 and M6, ``clknet_clkbuf_trunk_centre`` and
+``clknet_clkbuf_trunk_south`` near x = 167 to 173 um on M4 and M5), and 6 M3 spacing faults between
+signal wires and VSS via stacks over the spine.
+
 Not done
 --------
 
-The detailed route of this database was started by hand after global route and had not ended when
-this record was written. No sign-off run, DRC, extraction or own check has been run on the rebuilt
-top, so every top figure in ``signoff/pending`` still comes from the run at 8a9ca4f.
+No sign-off run, DRC or extraction-based timing has been run on the rebuilt top, so every top figure
+in ``signoff/pending`` still comes from the run at 8a9ca4f. The route needs more memory than a
+sign-off run beside it would leave, so the two must run one after the other.

@@ -27,6 +27,7 @@ Top clock tree at FF       clock tree       +7.8      0         +2.8      n/a   
 Tile, rebuilt              detailed route   n/a       0         -6.6      0           0          16,826      a98a423
 Top rebuilt, clock tree    clock tree       -2.7      -3        +3.5      n/a         n/a        n/a         b5a036e
 Top rebuilt, global route  global route     -19.1     -36       +3.2      0           n/a        n/a         b5a036e
+Top rebuilt, routed        detailed route   n/a       n/a       n/a       0           21         264,248     b5a036e
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's

@@ -32,8 +32,8 @@ was stopped before its DRC and a few timing checks ended. Every miss found is li
 - After a move to a new machine both levels were built again from the committed files
   (`runs/npu_top_rebuild.rst`). The tile came back unchanged. The top, with the tree balanced at
   both corners, reached global route with hold met (+3.2 ps, 9,067 hold buffers), setup -19.1 ps and
-  no overflow. Its detailed route and sign-off run are not done, so the top figures below are still
-  those of 8a9ca4f.
+  no overflow, and its detailed route, run by hand, ended with 21 router markers of the kinds listed
+  below. Its sign-off run is not done, so the top figures below are still those of 8a9ca4f.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
