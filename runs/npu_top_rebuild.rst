@@ -92,9 +92,36 @@ trunk's double-width wires (``clk`` at its west pin on M5 and M6, ``clknet_clkbu
 ``clknet_clkbuf_trunk_south`` near x = 167 to 173 um on M4 and M5), and 6 M3 spacing faults between
 signal wires and VSS via stacks over the spine.
 
+Final views and own checks
+--------------------------
+
+The final stage (``flow/lib/finish.tcl``, by hand as for the route) wrote the database, netlist, DEF
+and the SS and FF parasitics. With the extracted parasitics and the flow's SDC, the routed top misses
+setup by 94.5 ps (TNS -1,359 ps) and hold by 17.4 ps (TNS -174 ps). The worst setup paths end in row 1's
+merge buffer, from its ``above_ready`` register to 128 data registers (-94.5 ps), and at row 1's
+status retire count from row 2's broadcast reset (-93.7 ps). They need repair after routing, which the
+flow does not do yet.
+
+The project's own checks were run on the final database and netlists:
+
+=====================================  ====================================================  ======
+Check                                  Result                                                Limit
+=====================================  ====================================================  ======
+Chains (``check_scan_chains.py``)      8 segments of 1,300 flops, every tile on every chain  5%
+Scan wire, routed                      3.76% (42,005 of 1,116,854 um)                        6%
+Clock, tile pins at SS, extracted      326.0 to 332.8 ps                                     n/a
+Clock, root to flop through a tile     551.0 to 701.7 ps, skew 150.7 ps (FAIL)               595, 100
+Four-state reset (``--netlist``)       XCHECK PASS, no unknown control output                none
+=====================================  ====================================================  ======
+
+The four-state run of the routed netlists passes now that ``scan_out`` is gated, where the routed top
+of 8a9ca4f left all eight ports unknown. The top's own registers span 571.8 to 701.7 ps at SS, because
+the tree balances them at FF as well, so the skew root to flop grew from 137 ps to 151 ps. The scan
+shift, MBIST and flat timing scripts were not run on these netlists.
+
 Not done
 --------
 
-No sign-off run, DRC or extraction-based timing has been run on the rebuilt top, so every top figure
-in ``signoff/pending`` still comes from the run at 8a9ca4f. The route needs more memory than a
+No sign-off run and no DRC have been run on the rebuilt top, so the top rows in ``signoff/pending``
+other than the own checks still come from the run at 8a9ca4f. The route needs more memory than a
 sign-off run beside it would leave, so the two must run one after the other.

@@ -55,9 +55,9 @@ was stopped before its DRC and a few timing checks ended. Every miss found is li
 | DRC, LVS | clean | tile clean; top LVS clean, top DRC not finished (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
 | Static IR drop | tile 0.4%, top 2.0% | tile 0.62%, top 2.99% (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
 | SLVT share | at most 35% | tile 9.3%, top 8.4%, routed | `scripts/check_vt_share.py`, 8a9ca4f |
-| Four-state reset, `tck` held | no unknown control output | RTL passes; routed netlists leave `scan_out` unknown (open) | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists at 8a9ca4f |
+| Four-state reset, `tck` held | no unknown control output | RTL and the rebuilt routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the rebuilt top (`runs/npu_top_rebuild.rst`), b5a036e |
 | Tile clock insertion and skew | at most 350 ps, 100 ps | 225 to 313 ps, skew 88 ps, extracted | `scripts/check_clock_tree.tcl` on the final tile, 358e1fd |
-| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 545 to 682 ps, skew 137 ps, routed and extracted (open) | `scripts/check_clock_tree.tcl` on the routed top, 8a9ca4f |
+| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 551 to 702 ps, skew 151 ps, routed and extracted (open) | `scripts/check_clock_tree.tcl` on the rebuilt routed top, b5a036e |
 | Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.30% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 358e1fd |
 | Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,300 or 1,301, chains of 7,724 to 7,733, 73 lockup latches, scan wire 4.11% routed; shift simulation of every chain passes on the routed netlists | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 8a9ca4f |
 | MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists of both levels, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 8a9ca4f |
@@ -77,7 +77,7 @@ tile of 358e1fd.
   both corners and lets repair finish (9,067 buffers in the rebuilt top), and its route is not done.
   In shift mode the reg_clk-to-clk functional D pins missed hold by up to 462 ps, although the
   Liberty's D checks hold only while SE is low. The cause is not found yet.
-- Chip clock insertion misses 595 ps (682 ps routed), and the skew root to flop is 137 ps.
+- Chip clock insertion misses 595 ps (702 ps routed in the rebuilt top), and the skew root to flop is 151 ps.
 - Top static IR drop: 2.99% on VDD and 2.80% on VSS against the top's share of 2.0%, worst at tile
   pins. Top slew: 375 pins over the limit at SS, worst at the `tck` root buffer (0.56 ns).
 - Top DRC: the full run was stopped after 3 hours 13 minutes with about 220 of its 672 DRC windows done;
@@ -89,9 +89,9 @@ tile of 358e1fd.
   row). The scan shift simulation of every chain on the routed netlists stands in for them.
 - Top RTL comparison: the routed top was synthesized with its state machines recoded. Synthesis now
   keeps their encoding, and a new synthesis passes the comparison; the top must be built again.
-- The four-state reset run of the routed netlists leaves `scan_out` unknown, since every chain ends on
-  a data register without reset. The scan stitch now gates the port with `scan_en` (82598da), which
-  has not yet been run on routed netlists.
+- The four-state reset run passes on the rebuilt routed netlists, with `scan_out` gated by `scan_en`.
+  The rebuilt top misses setup by 94.5 ps and hold by 17.4 ps after routing (flow SDC, extracted),
+  and the flow has no repair after routing yet; its scan shift, MBIST and flat timing runs are not done.
 - Flat timing across the hierarchy misses in every mode (`signoff/pending`), from the unrepaired hold,
   the shift-mode crossings above, and the scan links from tile 3 to tile 4, whose SI pins are timed in
   functional modes as well.
