@@ -90,7 +90,9 @@ ended in 66 minutes (3,965 s) with 21 router markers, at a peak of 44 GB, close 
 The markers are of the two kinds left by the first routed top: 15 rectangle-only faults on the clock
 trunk's double-width wires (``clk`` at its west pin on M5 and M6, ``clknet_clkbuf_trunk_centre`` and
 ``clknet_clkbuf_trunk_south`` near x = 167 to 173 um on M4 and M5), and 6 M3 spacing faults between
-signal wires and VSS via stacks over the spine.
+signal wires and VSS via stacks over the spine. The picture (``runs/npu_top_rebuild_route.png``, from
+``flow/lib/image.tcl`` and ``flow/lib/image.py`` on this database) shows the top's cells in the spine
+and along the south edge, where the streams enter.
 
 Final views and own checks
 --------------------------
