@@ -114,12 +114,15 @@ Scan wire, routed                      3.76% (42,005 of 1,116,854 um)           
 Clock, tile pins at SS, extracted      326.0 to 332.8 ps                                     n/a
 Clock, root to flop through a tile     551.0 to 701.7 ps, skew 150.7 ps (FAIL)               595, 100
 Four-state reset (``--netlist``)       XCHECK PASS, no unknown control output                none
+MBIST (``mbist_netlist.py``)           PASS, 2,593 core cycles, faulted macros flagged       20,000
+SLVT share (``check_vt_share.py``)     6.9% of the top's cells, 8.9% with its tiles          35%
 =====================================  ====================================================  ======
 
 The four-state run of the routed netlists passes now that ``scan_out`` is gated, where the routed top
 of 8a9ca4f left all eight ports unknown. The top's own registers span 571.8 to 701.7 ps at SS, because
 the tree balances them at FF as well, so the skew root to flop grew from 137 ps to 151 ps. The scan
-shift, MBIST and flat timing scripts were not run on these netlists.
+shift simulation was started and had not ended when this was written, and the flat timing
+script was not run.
 
 Not done
 --------

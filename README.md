@@ -54,13 +54,13 @@ was stopped before its DRC and a few timing checks ended. Every miss found is li
 | Tile slew, clock slew | Liberty's and 60 ps | 6 pins at up to 0.347 ns, 21 clock pins at up to 108 ps (open) | tile sign-off, 358e1fd |
 | DRC, LVS | clean | tile clean; top LVS clean, top DRC not finished (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
 | Static IR drop | tile 0.4%, top 2.0% | tile 0.62%, top 2.99% (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
-| SLVT share | at most 35% | tile 9.3%, top 8.4%, routed | `scripts/check_vt_share.py`, 8a9ca4f |
+| SLVT share | at most 35% | tile 9.3%; top 6.9% of its own cells, 8.9% with its tiles, rebuilt and routed | `scripts/check_vt_share.py`, b5a036e |
 | Four-state reset, `tck` held | no unknown control output | RTL and the rebuilt routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the rebuilt top (`runs/npu_top_rebuild.rst`), b5a036e |
 | Tile clock insertion and skew | at most 350 ps, 100 ps | 225 to 313 ps, skew 88 ps, extracted | `scripts/check_clock_tree.tcl` on the final tile, 358e1fd |
 | Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 551 to 702 ps, skew 151 ps, routed and extracted (open) | `scripts/check_clock_tree.tcl` on the rebuilt routed top, b5a036e |
 | Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.30% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 358e1fd |
 | Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,300 or 1,301, chains of 7,724 to 7,733, 73 lockup latches, scan wire 4.11% routed; shift simulation of every chain passes on the routed netlists | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 8a9ca4f |
-| MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists of both levels, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 8a9ca4f |
+| MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists of the rebuilt top and the tile, faulted macros flagged exactly | `scripts/mbist_netlist.py`, b5a036e |
 
 Figures are from the runs and commits named. SRAM timing and power rest on the typical-only fakeram
 views, so every figure that crosses a macro is an estimate. The top's figures at 8a9ca4f come from
@@ -91,7 +91,7 @@ tile of 358e1fd.
   keeps their encoding, and a new synthesis passes the comparison; the top must be built again.
 - The four-state reset run passes on the rebuilt routed netlists, with `scan_out` gated by `scan_en`.
   The rebuilt top misses setup by 94.5 ps and hold by 17.4 ps after routing (flow SDC, extracted),
-  and the flow has no repair after routing yet; its scan shift, MBIST and flat timing runs are not done.
+  and the flow has no repair after routing yet; its scan shift and flat timing runs are not done.
 - Flat timing across the hierarchy misses in every mode (`signoff/pending`), from the unrepaired hold,
   the shift-mode crossings above, and the scan links from tile 3 to tile 4, whose SI pins are timed in
   functional modes as well.
