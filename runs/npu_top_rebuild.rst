@@ -116,13 +116,14 @@ Clock, root to flop through a tile     551.0 to 701.7 ps, skew 150.7 ps (FAIL)  
 Four-state reset (``--netlist``)       XCHECK PASS, no unknown control output                none
 MBIST (``mbist_netlist.py``)           PASS, 2,593 core cycles, faulted macros flagged       20,000
 SLVT share (``check_vt_share.py``)     6.9% of the top's cells, 8.9% with its tiles          35%
+Scan shift (``scan_shift.py``)         PASS, every chain in 7,724 or 7,732 cycles            n/a
 =====================================  ====================================================  ======
 
 The four-state run of the routed netlists passes now that ``scan_out`` is gated, where the routed top
 of 8a9ca4f left all eight ports unknown. The top's own registers span 571.8 to 701.7 ps at SS, because
 the tree balances them at FF as well, so the skew root to flop grew from 137 ps to 151 ps. The scan
-shift simulation was started and had not ended when this was written, and the flat timing
-script was not run.
+shift simulation shifted every chain in its described length and polarity (chains of 7,724 and
+7,732 cycles, through the ``scan_out`` gate). The flat timing script was not run.
 
 Not done
 --------

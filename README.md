@@ -91,7 +91,8 @@ tile of 358e1fd.
   keeps their encoding, and a new synthesis passes the comparison; the top must be built again.
 - The four-state reset run passes on the rebuilt routed netlists, with `scan_out` gated by `scan_en`.
   The rebuilt top misses setup by 94.5 ps and hold by 17.4 ps after routing (flow SDC, extracted),
-  and the flow has no repair after routing yet; its scan shift and flat timing runs are not done.
+  and the flow has no repair after routing yet. Its scan shift and MBIST runs pass, and its flat
+  timing run is not done.
 - Flat timing across the hierarchy misses in every mode (`signoff/pending`), from the unrepaired hold,
   the shift-mode crossings above, and the scan links from tile 3 to tile 4, whose SI pins are timed in
   functional modes as well.
