@@ -24,10 +24,10 @@ odb = "build/npu_top/final/npu_top.odb"
 gds = "build/npu_top/final/npu_top.gds"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains stitched through the tiles after placement, replacing the RTL's tied scan outputs"
+reason = "scan flops are swapped in at the floorplan and the chains stitched through the tiles after placement, replacing the RTL's tied scan outputs; the tiles' scan_in pins, tied low in the RTL, are driven by the top's chains after placement and are read inside each tile only by SI pins, which scan_en at 0 deselects, so they are held at the RTL's 0 for the comparison"
 
 [[mode]]
 name = "func"
