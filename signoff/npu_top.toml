@@ -18,6 +18,12 @@ lef = "build/npu_tile/abstract/npu_tile.lef"
 gds = "build/npu_tile/final/npu_tile.gds"
 lib = { slow = "build/npu_tile/abstract/npu_tile_slow.lib", typical = "build/npu_tile/abstract/npu_tile_typical.lib", fast = "build/npu_tile/abstract/npu_tile_fast.lib" }
 
+# Each tile draws the power of its own sign-off run (power_mw of npu_tile in runs/signoff.csv, from
+# the tile's run at 358e1fd), so that the top's power and IR drop count the tiles without a tile run
+# in the same build folder.
+[power]
+macro_mw.npu_tile = 62.31
+
 [files]
 synth = "build/npu_top/1_synth.v"
 odb = "build/npu_top/final/npu_top.odb"

@@ -165,6 +165,9 @@ create_blockage -region [list [expr {$core_x1 - $edge_margin}] $band_top $core_x
 # POWER GRID
 # M1 and M2 rails in the top's rows, M7 straps over everything, joining the tiles' M6 pins, and an M8
 # and M9 mesh. The M9 straps are the block's supply pins, under the bumps.
+# The stacks from the M2 rails to the M7 straps take the same cut pitch as the M6-M7 joins over the
+# tiles: at pdngen's default the V6 cuts of the stacks stand 34 nm apart, where the deck's V6.S.1-2-3
+# wants 45 (runs/npu_top_signoff_rebuild.rst).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -179,7 +182,7 @@ foreach {layer strap} [list M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
     -pitch $pitch -offset [expr {$pitch / 4}]
 }
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

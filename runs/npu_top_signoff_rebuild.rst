@@ -1,0 +1,133 @@
+Top sign-off, rebuilt top
+=========================
+
+The top was built again by ``make npu_top-final NUM_THREADS=4`` from a clean build folder at commit
+fbb99d4 (the SDC and configuration changes of a2b72d8 came after the build and change no stage's
+input), after ``make npu_tile-final NUM_THREADS=4`` had rebuilt the tile. Every stage figure equals
+the hand-run rebuild of ``runs/npu_top_rebuild.rst``: the ``-through`` form of the scan-link exception
+gives the same database as the ``-to`` form. The whole top took 2 hours 10 minutes, from synthesis
+(19:20) to the GDS (21:30); the detailed route alone took 73 minutes at eight threads and peaked at
+44.3 GB.
+
+======================  ========  ========  ========  ========  ========  ===================
+Stage                   Cells     WNS (ps)  TNS (ps)  Hold      Overflow  Note
+======================  ========  ========  ========  ========  ========  ===================
+Synthesis               41,328    +257.6    0         -14.5     n/a       no wires
+Placement               44,169    -171.2    -3,492    -8.0      n/a       before repair
+Scan                    44,921    -178.9    -4,524    -1.5      n/a       1,300 flops a segment
+Clock tree, repaired    56,173    -2.7      -2.7      +3.5      n/a       9,067 hold buffers
+Global route, repaired  57,713    -19.1     -36.4     +3.2      0         81% utilization
+Detailed route          57,713    n/a       n/a       n/a       0         21 router markers
+Final, extracted        57,713    -94.5     -1,359    -17.4     n/a       flow SDC, no repair
+======================  ========  ========  ========  ========  ========  ===================
+
+The router's 21 markers are the 15 rectangle-only faults on the clock trunk's double-width wires and
+the 6 M3 spacing faults to VSS via stacks over the spine, as before.
+
+Sign-off run
+------------
+
+``signoff run signoff/npu_top.toml`` on this database, GDS and synthesized netlist, in three parts
+with their own output folders, which together cover every check:
+
+- ``--only lock,design,bench,coverage,mutants -j 4`` (``build/signoff/npu_top.fn``), started while
+  the tile was being built;
+- ``--only drc -j 9`` (``build/signoff/npu_top.drc``), 81 minutes;
+- every other check, ``--record -j 5`` (``build/signoff/npu_top.rest``).
+
+The tile's views are those written from the rebuilt tile (``build/npu_tile/abstract``), one corner a
+session.
+
+Passed
+~~~~~~
+
+=============  ==============================================================================
+Check          Result
+=============  ==============================================================================
+lock, design   2 and 14 items
+bench          17 of 17 runs on the RTL
+coverage       3 items
+mutants        2 items; survivors 93 and 108 as before (``README.md``)
+size           2 items (cells inside the tiles are not counted)
+structure      7 of 7
+equiv          6 of 6. The tiles' ``scan_in`` pins are now held at the RTL's 0 for the comparison
+               (``u_tile*/scan_in* = 0`` under ``[[inserted]]`` hold, with its reason): they are
+               read inside each tile only by SI pins, which ``scan_en`` at 0 deselects. Before,
+               they counted as 64 differing macro inputs, and that 'tool:' row is dropped.
+rtl            every item of the comparison passes; the one failing item was the stale pending row
+               ``npu_top:rtl``, which is dropped (synthesis keeps the state machines' encoding)
+gatesim        24 of 24 runs on the synthesized and the final netlist
+placement      4 items
+crossings      14 of 14
+lvs            7 of 7, with the tile's GDS merged
+grid, macros   7 and 7 items
+power          5 items, but see ir below: the tiles drew no power in this run
+parasitics     3 items
+corners        17 items
+=============  ==============================================================================
+
+Misses and their causes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+drc
+  Six rules that stock blocks do not break, on 672 of the die's 3,360 windows of 10 um::
+
+    fail rule/V6.S.1-2-3: 87532 of 'Min. spacing between V6 : 45nm' at (165.98, 7.02) ...
+    fail rule/M4.W.3: 27 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (166.12, 152.22) ...
+    fail rule/M5.W.3: 7 of 'M5 horizontal width may not be an even integer multiple of its minimum width' ...
+    fail rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its minimum width' ...
+    fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (167.36, 258.86) ...
+    fail rule/M5.AUX.3: 4 of 'M5 may not bend' at (172.99, 267.18) ...
+
+  V6.S.1-2-3 is the top's own supply grid. The stacks from the M2 rails to the M7 straps in the
+  top's rows (``add_pdn_connect -layers {M2 M7}``) were built at pdngen's default cut pitch, 66 nm,
+  which leaves 34 nm between V6 cuts; the deck wants 45. The joins over the tiles had a cut pitch of
+  78 nm already and break nothing. ``scripts/list_grid_vias.py`` on the final database::
+
+    V6   via6_7_544_288_4_7_78_78                4     7  32x32       46, 46           8584
+    V6   via6_7_544_36_1_8_66_66                 1     8  32x32       34, 34           26500
+
+  The floorplan now gives that connection the same cut pitch. A floorplan run of the top with the
+  change (not taken further) lists the stack's V6 at 46 nm, and V2 to V5 at 46 to 60 nm::
+
+    V6   via6_7_544_36_1_7_78_78                 1     7  32x32       46, 46           26500
+
+  The width and bend rules are the clock trunk's double-width wires (``clock_trunk`` in
+  ``flow/npu_top/clock.tcl``): on M4 to M6 a width of twice the minimum is one that the deck
+  forbids, and the markers at (167.36, 258.86) and (172.99, 267.18) are the places of the router's
+  rectangle-only markers on ``clknet_clkbuf_trunk_south`` and ``clknet_clkbuf_trunk_centre``. A width
+  of three times the minimum is allowed by the deck's width rule; no build with it has been made.
+
+slack
+  Setup misses by 94.5 ps at SS in func and capture (33 endpoints, row 1's merge buffer from its
+  ``above_ready`` register to 128 data registers), as the flow's final report showed; the flow has
+  no repair after routing. Setup in shift misses by 4.2 ps at SS on an MBIST fail flag into the TAP's
+  data register, against the 1 ns bound of the crossing into ``tck``. Hold now misses by little in
+  func, capture and mbist: -4.6 ps at SS (4 endpoints), -1.4 ps at TT (2) and -17.3 ps at FF (42,
+  ``u_tap.state[3]`` to ``u_tap.data_next[39]``). In shift, hold misses by 504 ps at SS on the register
+  port's command registers::
+
+    fail hold/shift/SS: -0.50409 ns, request_word[8]_reg/QN to u_registers.command_word[8]_reg/D; 20 of 25838 endpoints miss
+
+  These are the D pins of ``u_registers.command_write``, ``command_word`` and ``command_data``, all
+  scan flops (SDFHx1) clocked from ``clk`` through the command clock gate, fed by ``reg_clk``'s request
+  registers. The kit's SDFH has a third hold check on D, with no ``when`` condition, beside the two
+  that hold only while SE is low, so STA times these D pins in shift, where ``clk`` and ``reg_clk`` are
+  timed as synchronous clocks. In shift SE selects SI, and the D pin's value is never stored. The
+  shift SDC now leaves out hold from ``reg_clk`` to these D pins and to the first stage of the
+  request synchronizer, and from ``clk`` to the first stage of the acknowledge synchronizer, with its
+  reason. An early run on the placed top finds both exceptions matching paths. The run of this record
+  predates the widened exception.
+
+electrical
+  Slew over 0.32 ns at 519 pins at SS (193 at TT, 165 at FF) in every mode, worst
+  ``_64406_/A`` (0.584 ns), an inverter on a ``tck`` leaf net (``clknet_4_1__leaf_tck``), and
+  ``wire17850/A`` (0.579 ns), a repair buffer on a long net.
+
+ir
+  The check passed, at 1.48% on VDD (10.3 mV) and 1.24% on VSS (8.7 mV), but with 18.7 mW of the
+  top's own cells only: the tiles drew nothing (``power/instances.tsv`` lists each ``u_tile`` at 0),
+  since a hardened block's power defaults to its own run's, and no tile run was in this build
+  folder. The configuration now names each tile's power (``macro_mw.npu_tile = 62.31``, the tile
+  run's ``power_mw`` in ``runs/signoff.csv``), so that the figure no longer rests on a local tile run.
+  The pending row of the last full run (2.99% on VDD) stays until power and ir are run again.
