@@ -51,6 +51,14 @@ sdc = ["constraints/npu_top/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/npu_top/mbist.sdc"]
 
+# scan_in carries data only in shift, but its first flops' SI pins are timed in every mode, so func
+# and mbist keep the tester's budget on it (20% of the core period, as in shift and capture), which
+# the specification's port budgets leave open in those modes.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 20.0]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

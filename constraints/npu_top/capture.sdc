@@ -24,5 +24,6 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # SCAN LINKS BETWEEN TILES
 # A tile's scan_in pins reach only the scan inputs of its first flops, which scan_en deselects in this
 # mode, so the links from the top's lockup latches carry no data here. Only setup is left out, since
-# the back end repairs hold on these links for shift.
-set_false_path -setup -through [get_pins {u_tile*/scan_in[*]}]
+# the back end repairs hold on these links for shift. The link from the lockup latch after chain 0's
+# reg_clk flops into tile 0 starts in reg_clk and keeps the crossing's maximum delay above.
+set_false_path -setup -from [get_clocks clk] -through [get_pins {u_tile*/scan_in[*]}]

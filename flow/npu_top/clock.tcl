@@ -619,13 +619,15 @@ puts [format "root to flop through the tiles %.1f to %.1f ps (tile %.1f to %.1f 
   [expr {min($first, $pin_first + $tile_min)}] [expr {max($last, $pin_last + $tile_max)}] $tile_min $tile_max]
 
 # TRUNK WIRES
-# Double width and spacing on the clock layers from M4 up
+# Three times the width and twice the spacing on the clock layers from M4 up. The deck forbids a
+# width that is an even multiple of the layer's minimum (M4.W.3, M5.W.3, M6.W.3), which the double
+# width of the first builds broke (runs/npu_top_signoff_rebuild.rst).
 set dbu [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {3.0 * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
