@@ -16,51 +16,53 @@ and test protocol for integration in `doc/integration.rst`.
 ## Status
 
 The design is not signed off. The RTL is frozen at 9991bad (changes since then in `doc/plan.rst`).
-Both levels are routed and have a GDS. The tile has had two full `signoff run`s, and the top one that
-was stopped before its DRC and a few timing checks ended. Every miss found is listed in
+Both levels are routed, have a GDS and have had every `signoff run` check. Every miss found is listed in
 `signoff/pending`.
 
-- The tile is routed with no router marker, and its GDS passes DRC and LVS. Its two full runs pass 23
-  checks and miss four (hold, slew, clock slew and IR drop); the second recorded the main figures in
-  `runs/signoff.csv`.
-- The top is routed with 18 router markers left (`runs/npu_top_route.rst`), on tile views from the
-  tile's global-route database, and its GDS holds the routed tile. Its full run reads views of the
-  routed tile. Hold was not repaired at the top in this pass, so the run misses hold by up to 120 ps
-  in func, and setup misses on the scan links between tiles; its LVS, grid, power, gate-level runs and
-  mutants pass. It was stopped before its DRC could finish. The run and its misses are in
-  `runs/npu_top_signoff.rst`.
-- After a move to a new machine both levels were built again from the committed files
-  (`runs/npu_top_rebuild.rst`). The tile came back unchanged. The top, with the tree balanced at
-  both corners, reached global route with hold met (+3.2 ps, 9,067 hold buffers), setup -19.1 ps and
-  no overflow, and its detailed route, run by hand, ended with 21 router markers of the kinds listed
-  below. Its sign-off run is not done, so the top figures below are still those of 8a9ca4f.
+- The tile is routed with no router marker, and its GDS passes DRC and LVS. Its full runs pass 24
+  checks and miss four (hold, slew, clock slew and IR drop); the figures are in `runs/signoff.csv`. A
+  full run on the tile rebuilt by `make` at fbb99d4 gave the same verdict and figures (record check
+  16 of 16).
+- The top was built by `make npu_top-final` from a clean build folder at fbb99d4 (2 hours 10 minutes;
+  21 router markers) and judged by every sign-off check, in parts with their own output folders
+  (`runs/npu_top_signoff_rebuild.rst`). It passes lock, design, bench, coverage, mutants, size,
+  structure, equivalence, RTL comparison, gate-level runs, placement, crossings, LVS, grid, macros,
+  parasitics, corners and goals. It misses DRC (V6 spacing in its own supply grid, and width and
+  bend rules on the double-width clock trunk), setup by 94.5 ps after routing, small hold misses, the
+  clock checks (port skew, `tck` clock slew), slew, and the tile level. The flow changes that answer
+  DRC (grid cut pitch, trunk width) and the constraint fixes that the run called for are committed and
+  not yet built.
+- Earlier top runs: the first full run at 8a9ca4f (`runs/npu_top_signoff.rst`) was stopped before
+  its DRC ended; the hand-run rebuild of `runs/npu_top_rebuild.rst` gave the same database as the
+  `make` build above.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, lowest tile between fills | at least 5.6 entries a cycle | 6.151 | tile sign-off bench, 358e1fd |
 | Throughput per lane | at least 0.7 | 0.769 | tile sign-off bench, 358e1fd |
 | Activation latency from request | at most 5 cycles | 5 cycles (C0 to C4) | tile RTL, `doc/plan.rst` |
-| Bench runs on the RTL | all pass | 12 of 12 at the tile, 17 of 17 at the top | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
-| Coverage, lines and branches | at least 90% | tile 99.4%, 99.3%; top 99.8%, 99.8% | tile sign-off, 358e1fd; CI dry run, 0f10feb |
-| Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 85.0% (control 90.0% at 4c4fe55); top 100%, 90.0% | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
+| Bench runs on the RTL | all pass | 12 of 12 at the tile, 17 of 17 at the top | tile sign-off, 358e1fd; top sign-off, fbb99d4 build |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | tile sign-off, 358e1fd; top sign-off, fbb99d4 build |
+| Coverage, lines and branches | at least 90% | tile 99.4%, 99.3%; top 99.8%, 99.8% | tile sign-off, 358e1fd; top sign-off, fbb99d4 |
+| Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 85.0% (control 90.0% at 4c4fe55); top 100%, 90.0% | tile sign-off, 358e1fd; top sign-off, fbb99d4 |
 | Tile cells | estimate 25,000, ceiling 50,000 | 27,290 synthesized, 35,100 routed | tile sign-off, 358e1fd |
-| Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,741 synthesized, 47,011 routed | `runs/npu_top_route.rst`, 8a9ca4f |
+| Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,328 synthesized, 57,713 routed, over the ceiling after 9,067 hold buffers and repair (open) | `runs/npu_top_signoff_rebuild.rst`, fbb99d4 build |
 | Tile outline and utilization | 1:1.5 at 52% | 145.8 x 218.7 um, 52% placed, 54.1% routed | `runs/npu_tile_signoff.rst` |
 | Tile setup, SS, extracted, 5% OCV | no violation in four modes | +25.0 ps | tile sign-off, 358e1fd |
 | Tile hold, FF, extracted | no violation in four modes | -6.6 ps, 7 of 14,132 endpoints (open) | tile sign-off, 358e1fd |
-| Top setup, SS, extracted, 5% OCV | no violation in four modes | -495.1 ps in func and capture on 51 scan links between tiles, met otherwise (open) | top sign-off, 8a9ca4f |
-| Top hold, extracted | no violation in four modes | -119.5 ps in func (6,933 endpoints at SS), -462.0 ps in shift (open, not repaired) | top sign-off, 8a9ca4f |
+| Top setup, SS, extracted, 5% OCV | no violation in four modes | -94.5 ps in func, capture and mbist (33 endpoints, row 1's merge buffer), -4.2 ps in shift (open; no repair after routing) | top sign-off, fbb99d4 build |
+| Top hold, extracted | no violation in four modes | -4.6 ps at SS, -17.3 ps at FF in func, capture and mbist; -504 ps at SS in shift on the register port's command D pins, since left out of shift by an exception with its reason (open) | top sign-off, fbb99d4 build |
 | Tile slew, clock slew | Liberty's and 60 ps | 6 pins at up to 0.347 ns, 21 clock pins at up to 108 ps (open) | tile sign-off, 358e1fd |
-| DRC, LVS | clean | tile clean; top LVS clean, top DRC not finished (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
+| DRC, LVS | clean | tile clean; top LVS clean, top DRC six rules: V6 spacing in its grid, width and bend on the clock trunk (open) | tile sign-off, 358e1fd; top sign-off, fbb99d4 build |
 | Static IR drop | tile 0.4%, top 2.0% | tile 0.62%, top 2.99% (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
-| SLVT share | at most 35% | tile 9.3%; top 6.9% of its own cells, 8.9% with its tiles, rebuilt and routed | `scripts/check_vt_share.py`, b5a036e |
-| Four-state reset, `tck` held | no unknown control output | RTL and the rebuilt routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the rebuilt top (`runs/npu_top_rebuild.rst`), b5a036e |
+| SLVT share | at most 35% | tile 9.3%; top 6.9% of its own cells, 8.9% with its tiles | `scripts/check_vt_share.py`, fbb99d4 build |
+| Four-state reset, `tck` held | no unknown control output | RTL and the routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the fbb99d4 build |
 | Tile clock insertion and skew | at most 350 ps, 100 ps | 225 to 313 ps, skew 88 ps, extracted | `scripts/check_clock_tree.tcl` on the final tile, 358e1fd |
-| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 551 to 702 ps, skew 151 ps, routed and extracted (open) | `scripts/check_clock_tree.tcl` on the rebuilt routed top, b5a036e |
+| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 551 to 702 ps, skew 151 ps, routed and extracted (open) | `scripts/check_clock_tree.tcl` on the routed top, fbb99d4 build |
 | Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.30% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 358e1fd |
-| Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,300 or 1,301, chains of 7,724 to 7,733, 73 lockup latches, scan wire 4.11% routed; shift simulation of every chain passes on the routed netlists | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 8a9ca4f |
-| MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists of the rebuilt top and the tile, faulted macros flagged exactly | `scripts/mbist_netlist.py`, b5a036e |
+| Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,300 flops, chains of 7,724 to 7,732, 73 lockup latches, scan wire 3.76% routed; shift simulation of every chain passes on the routed netlists | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, fbb99d4 build |
+| Flat timing across the hierarchy | no violation in four modes, SS and FF | setup -94.5 ps at SS in func, capture and mbist; hold -1.2 ps at SS and -17.5 ps at FF (open); shift hold met at SS (+16.1 ps) with the shift exception | `scripts/flat_timing.sh`, fbb99d4 build with the SDC of 5bc7ba5 |
+| MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists of the top and the tile, faulted macros flagged exactly | `scripts/mbist_netlist.py`, fbb99d4 build |
 
 Figures are from the runs and commits named. SRAM timing and power rest on the typical-only fakeram
 views, so every figure that crosses a macro is an estimate. The top's figures at 8a9ca4f come from
@@ -70,39 +72,48 @@ tile of 358e1fd.
 
 ### Open
 
-- Top setup on the scan links between tiles in func and capture (-495.1 ps from tile 3 to tile 4),
-  since the tile's views carry their `scan_in` arcs into every mode. The func, capture and mbist SDC
-  now leave out the setup of these links (b189259), which no sign-off run has judged yet.
-- Top hold: not repaired in this pass. The next tree (`runs/npu_top_clock_ff.rst`) balances the top at
-  both corners and lets repair finish (9,067 buffers in the rebuilt top), and its route is not done.
-  In shift mode the reg_clk-to-clk functional D pins missed hold by up to 462 ps, although the
-  Liberty's D checks hold only while SE is low. The cause is not found yet.
-- Chip clock insertion misses 595 ps (702 ps routed in the rebuilt top), and the skew root to flop is 151 ps.
-- Top static IR drop: 2.99% on VDD and 2.80% on VSS against the top's share of 2.0%, worst at tile
-  pins. Top slew: 375 pins over the limit at SS, worst at the `tck` root buffer (0.56 ns).
-- Top DRC: the full run was stopped after 3 hours 13 minutes with about 220 of its 672 DRC windows done;
-  the check needs a run of its own.
-- Top: 18 router markers (rectangle-only on the clock trunk's double-width wires on M5 and M6, and
-  M3 spacing to VSS via stacks over the spine).
-- Top equivalence: sign-off's `[[inserted]]` takes top-level ports only, so the tiles' `scan_in`
-  pins, which the top's chains drive after placement, count as 64 differing macro inputs (a 'tool:'
-  row). The scan shift simulation of every chain on the routed netlists stands in for them.
-- Top RTL comparison: the routed top was synthesized with its state machines recoded. Synthesis now
-  keeps their encoding, and a new synthesis passes the comparison; the top must be built again.
-- The four-state reset run passes on the rebuilt routed netlists, with `scan_out` gated by `scan_en`.
-  The rebuilt top misses setup by 94.5 ps and hold by 17.4 ps after routing (flow SDC, extracted),
-  and the flow has no repair after routing yet. Its scan shift and MBIST runs pass, and its flat
-  timing run is not done.
-- Flat timing across the hierarchy misses in every mode (`signoff/pending`), from the unrepaired hold,
-  the shift-mode crossings above, and the scan links from tile 3 to tile 4, whose SI pins are timed in
-  functional modes as well.
+The top items below come from the sign-off run of the fbb99d4 build
+(`runs/npu_top_signoff_rebuild.rst`). The fixes marked "not yet built" are committed and take effect
+in the next top build, which `make npu_top-final` starts from its floorplan.
+
+- Top DRC: six rules. V6 spacing (87,532 markers on a fifth of the die): the stacks from the top's
+  M2 rails to its M7 straps were built at pdngen's default cut pitch, 34 nm between V6 cuts against
+  45; the floorplan now gives them a 78 nm pitch (46 nm in a floorplan run; not yet built). Width and
+  bend rules on M4 to M6 at the clock trunk's double-width wires, the places of the router's
+  rectangle-only markers; the trunk rule is now three times the minimum width (not yet built).
+- Top setup after routing: -94.5 ps at SS in func, capture and mbist (33 endpoints, row 1's merge
+  buffer from its `above_ready` register to 128 data registers), and -4.2 ps in shift on the bound of
+  an MBIST fail flag's crossing into `tck`. The flow has no repair after routing; a scripted ECO stage
+  on the routed top is the next step.
+- Top hold: -4.6 ps at SS and -17.3 ps at FF in func, capture and mbist (up to 42 endpoints). In
+  shift, -504 ps at SS on the D pins of the register port's command scan flops: the kit's SDFH keeps a
+  hold check on D with no condition on SE, and shift times `clk` and `reg_clk` as one tester clock.
+  The shift SDC now leaves these D pins out of hold, with its reason; the rerun of slack with it is in
+  the record.
+- Top clocks: port skew on `clk` (3 of 1,109 port registers over 5% of the period, worst
+  `u_registers.busy_cycles[5][19]` 90 ps from the mean at SS) and clock slew on the `tck` tree at TT
+  (72 pins over 60 ps, worst 485 ps at `u_tap.u_done_sync.meta_reg`). Top slew: 519 pins over
+  0.32 ns at SS, worst on a `tck` leaf net (0.584 ns) and long repaired nets.
+- Top constraints: the run found the crossing from chain 0's `reg_clk` lockup latch into tile 0
+  without a bound (the scan-link setup exception covered it) and no port budget for `scan_in` in func
+  and mbist. Both are fixed in the SDC and the configuration, and an early run passes; the re-check on
+  the routed top is in the record.
+- Top routing check: the router's checker was killed for memory (exit -9) while other runs shared
+  the machine; it needs a run of its own (rerun in the record).
+- Chip clock insertion misses 595 ps (551 to 702 ps routed), and the skew root to flop is 151 ps; the
+  trunk takes about 330 ps to the tile pins.
+- Top static IR drop: the last valid figure is 2.99% on VDD and 2.80% on VSS against the top's share
+  of 2.0%, worst at tile pins (8a9ca4f). The run of the fbb99d4 build counted the tiles at 0 mW and
+  does not stand; the configuration now names the tile's power.
+- Top cells: 57,713 routed against a ceiling of 30,000, after 9,067 hold buffers and repair. The top
+  is 2.8 times its cell estimate at synthesis; the drain buffers and row registers set it (see
+  `runs/trial_synthesis.rst`).
+- The tile level: the tile's run is OPEN, so `levels` fails at the top.
 - Tile: hold at 7 SRAM write-data inputs, slew at 6 pins, clock slew at 21 register clock pins under
   one leaf buffer, and the IR drop at SRAM clock buffers beside the macros (`signoff/pending`). The
   reworked ECO stage (`make npu_tile-eco`) makes the fixes, but its route worked over the whole tile
   and stopped on DRT-1231 in its third iteration, so it is not in the final chain
   (`runs/npu_tile_route.rst`).
-- The top is 2.8 times its cell estimate; the drain buffers and row registers set it (see
-  `runs/trial_synthesis.rst`).
 - Mutant survivors, each answered by reasoning and not yet by a test: at the top, row 3's broadcast
   taking every beat as valid (93), which tile 7 ignores because every write also needs the activation
   or weight flag, and a weight buffer's read phase without its reset (108), which changes only which
@@ -134,6 +145,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_H
 | `make early-npu_tile` | `signoff run --early` on the placed tile |
 | `make check-floorplan` | The placed databases against the floorplan targets |
 | `make -k checks` | The project's own checks on the final databases and netlists: four-state reset, Vt share, utilization, clock tree, scan chains, scan shift, MBIST, flat timing |
+| `openroad -python -no_splash -exit scripts/list_grid_vias.py DB` | Lists a database's supply-grid via arrays by cut layer with their cut spacing (a diagnostic for the deck's via spacing rules) |
 | `make npu_top-bumps` | Writes `signoff/npu_top.bumps.toml`, the bump feed points for the top's IR analysis, from the floorplan |
 | `scripts/reset_xcheck.sh` | Four-state reset run of `npu_top` in Icarus with `tck` held |
 | `python3 model/npu_model.py --self-test` | The reference model's own test |
