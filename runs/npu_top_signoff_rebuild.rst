@@ -131,3 +131,92 @@ ir
   folder. The configuration now names each tile's power (``macro_mw.npu_tile = 62.31``, the tile
   run's ``power_mw`` in ``runs/signoff.csv``), so that the figure no longer rests on a local tile run.
   The pending row of the last full run (2.99% on VDD) stays until power and ir are run again.
+
+clocks
+  Port skew on ``clk`` in func, capture and mbist at every corner: 3 of 1,109 port registers lie
+  more than 5% of the period from the mean arrival, worst ``u_registers.busy_cycles[5][19]`` at
+  686 ps against a mean of 596 ps at SS (90 ps, limit 53 ps). Clock slew at TT on the ``tck`` tree:
+  72 of 10,661 clock pins over 60 ps, worst 485 ps at ``u_tap.u_done_sync.meta_reg/CLK``.
+
+constrained
+  In func, capture and mbist, the crossing from ``reg_clk`` to ``clk`` through chain 0's lockup latch
+  into ``u_tile0/scan_in[0]`` had no bound: the setup exception on the links into the tiles' scan
+  inputs covered it and overrode the crossing's maximum delay. The exception now starts in ``clk``
+  (``-from [get_clocks clk]``), so that link keeps the 1 ns bound.
+
+sdc
+  In func and mbist, ``scan_in`` has the tester's input delay (0 to 213 ps) but the specification's
+  port budgets give it none in those modes. The configuration now gives ``scan_in*`` the tester's
+  budget (``input_pct = [0.0, 20.0]``) in func and mbist, with its reason, as the specification does
+  in shift and capture. An early run on the synthesized top then passes sdc 44 of 44 and constrained
+  33 of 33.
+
+routing
+  The router's checker ended with exit -9 on one of its tiles (``tile13-1``): it was killed for
+  memory while this part ran beside the DRC and the project's own checks. The check was run again on
+  its own (below).
+
+levels
+  No tile run was in the build folder when this part ran. The tile's full run, made next on the same
+  tile (``build/signoff/npu_tile``), is OPEN with the four misses of its pending rows, and a later
+  ``--only bench,goals,levels,rtl`` on the top gives levels OPEN on that run, rtl 6 of 6 and goals 2
+  of 2. (In the part without the bench, goals had stopped with an error for want of the bench's
+  figures.)
+
+Tile run
+--------
+
+``signoff run signoff/npu_tile.toml -j 5`` on the tile rebuilt by ``make`` at fbb99d4: 24 checks
+pass and hold, slew, clock slew and IR drop miss with the figures of ``signoff/pending``; the record
+check passes 16 of 16 against ``runs/signoff.csv``, so the rebuilt tile has the figures of 358e1fd.
+
+Own checks
+----------
+
+``make -k checks NUM_THREADS=4`` on the final databases and netlists of both levels:
+
+=====================================  ====================================================  ======
+Check                                  Result                                                Limit
+=====================================  ====================================================  ======
+Four-state reset, RTL and netlists     XCHECK PASS on both                                   none
+SLVT share                             tile 9.3%, top 6.9%, top with its tiles 8.9%          35%
+Tile utilization (placed)              51.7% of a 31,104 um2 core                            n/a
+Clock, root to flop through a tile     551.0 to 701.7 ps, skew 150.7 ps (FAIL)               595, 100
+Chains, tile                           8 chains of 803 or 804, scan wire 3.30%               5%, 6%
+Chains, top                            8 segments of 1,300, scan wire 3.76%, TAP off chains  5%, 6%
+Scan shift                             tile: 803/804 cycles; top: 7,724/7,732, all as described  n/a
+MBIST (``mbist_netlist.py``)           PASS, 2,593 core cycles, faulted macros flagged       20,000
+Flat timing                            FAIL in every mode (below)                            0
+=====================================  ====================================================  ======
+
+Flat timing (``scripts/flat_timing.sh``, both routed netlists with each tile instance's SPEF), with
+the SDC of 277f8fa::
+
+
+  func SS: setup -94.5 ps, hold -1.2 ps, 0 loaded nets without parasitics (29 drivers unannotated, 3552 partly)
+  func FF: setup 151.1 ps, hold -17.5 ps
+  shift SS: setup 550.4 ps, hold 16.1 ps
+  shift FF: setup 688.7 ps, hold -17.4 ps
+  capture SS: setup -94.5 ps, hold -1.2 ps
+  capture FF: setup 151.1 ps, hold -17.5 ps
+  mbist SS: setup -94.5 ps, hold -1.2 ps
+  mbist FF: setup 151.1 ps, hold -17.5 ps
+
+The setup miss is the merge buffer path that sign-off reports. Flat hold at SS (-1.2 ps) is 3.4 ps
+better than sign-off's, which reads the tiles through their Liberty views. Shift hold at SS is met
+once the register port's D pins are out of shift hold. The scan links from tile 3 to tile 4, which
+missed setup by 340 ps in the first flat run, are now out of setup in func, capture and mbist.
+
+Reruns on the same database
+---------------------------
+
+``--only power,ir,slack,exceptions,sdc -j 6`` (``build/signoff/npu_top.rerun``), with the widened
+shift exception and each tile at 62.31 mW:
+
+- power: 5 of 5.
+- slack: shift hold is now -4.6 ps at SS, -1.4 ps at TT and -17.4 ps at FF, the same endpoints as
+  func; the command registers' D pins no longer appear. Setup and the other modes are as above::
+
+    fail hold/shift/SS: -0.004639 ns (at least 0), u_tile2/drain_data[96] to gen_row[2].u_merge.u_left_buffer.entries[423]_reg/D; 4 of 25822 endpoints miss
+    fail hold/shift/FF: -0.017433 ns (at least 0), u_tap.state[3]_reg/QN to u_tap.data_next[39]_reg/D; 42 of 25822 endpoints miss
+

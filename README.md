@@ -51,7 +51,7 @@ Both levels are routed, have a GDS and have had every `signoff run` check. Every
 | Tile setup, SS, extracted, 5% OCV | no violation in four modes | +25.0 ps | tile sign-off, 358e1fd |
 | Tile hold, FF, extracted | no violation in four modes | -6.6 ps, 7 of 14,132 endpoints (open) | tile sign-off, 358e1fd |
 | Top setup, SS, extracted, 5% OCV | no violation in four modes | -94.5 ps in func, capture and mbist (33 endpoints, row 1's merge buffer), -4.2 ps in shift (open; no repair after routing) | top sign-off, fbb99d4 build |
-| Top hold, extracted | no violation in four modes | -4.6 ps at SS, -17.3 ps at FF in func, capture and mbist; -504 ps at SS in shift on the register port's command D pins, since left out of shift by an exception with its reason (open) | top sign-off, fbb99d4 build |
+| Top hold, extracted | no violation in four modes | -4.6 ps at SS, -1.4 ps at TT, -17.4 ps at FF in every mode (open); the -504 ps in shift on the register port's command D pins is left out of shift by an exception with its reason | top sign-off and its rerun, fbb99d4 build |
 | Tile slew, clock slew | Liberty's and 60 ps | 6 pins at up to 0.347 ns, 21 clock pins at up to 108 ps (open) | tile sign-off, 358e1fd |
 | DRC, LVS | clean | tile clean; top LVS clean, top DRC six rules: V6 spacing in its grid, width and bend on the clock trunk (open) | tile sign-off, 358e1fd; top sign-off, fbb99d4 build |
 | Static IR drop | tile 0.4%, top 2.0% | tile 0.62%, top 2.99% (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
@@ -88,8 +88,8 @@ in the next top build, which `make npu_top-final` starts from its floorplan.
 - Top hold: -4.6 ps at SS and -17.3 ps at FF in func, capture and mbist (up to 42 endpoints). In
   shift, -504 ps at SS on the D pins of the register port's command scan flops: the kit's SDFH keeps a
   hold check on D with no condition on SE, and shift times `clk` and `reg_clk` as one tester clock.
-  The shift SDC now leaves these D pins out of hold, with its reason; the rerun of slack with it is in
-  the record.
+  The shift SDC now leaves these D pins out of hold, with its reason, and the rerun of slack with it
+  misses in shift only where func does.
 - Top clocks: port skew on `clk` (3 of 1,109 port registers over 5% of the period, worst
   `u_registers.busy_cycles[5][19]` 90 ps from the mean at SS) and clock slew on the `tck` tree at TT
   (72 pins over 60 ps, worst 485 ps at `u_tap.u_done_sync.meta_reg`). Top slew: 519 pins over
