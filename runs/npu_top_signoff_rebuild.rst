@@ -220,3 +220,11 @@ shift exception and each tile at 62.31 mW:
     fail hold/shift/SS: -0.004639 ns (at least 0), u_tile2/drain_data[96] to gen_row[2].u_merge.u_left_buffer.entries[423]_reg/D; 4 of 25822 endpoints miss
     fail hold/shift/FF: -0.017433 ns (at least 0), u_tap.state[3]_reg/QN to u_tap.data_next[39]_reg/D; 42 of 25822 endpoints miss
 
+``--only routing -j 2`` (``build/signoff/npu_top.routing``), alone but for the other reruns, 45
+minutes: 5 of 9 items pass, and the checker finds the router's 21 markers::
+
+    fail rules/Metal_Spacing/M3: 6 ... VSS and net17904 at 176.661 474.636 um, VSS and net17921 at 176.661 788.964 um, VSS and net18031 at 165.825 44.796 um and 3 more
+    fail rules/Rect_Only/M4: 3 ... clknet_clkbuf_trunk_south at 167.352 258.870 um ...
+    fail rules/Rect_Only/M5: 9 ... clk at 0.582 495.964 um ...
+    fail rules/Rect_Only/M6: 3 ... clk at 0.208 495.952 um ...
+
