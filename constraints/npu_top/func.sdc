@@ -23,6 +23,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # SCAN LINKS BETWEEN TILES
 # A tile's scan_in pins reach only the scan inputs of its first flops, which scan_en deselects in this
 # mode, so the links from the top's lockup latches carry no data here. Only setup is left out, since
-# the back end repairs hold on these links for shift. The link from the lockup latch after chain 0's
-# reg_clk flops into tile 0 starts in reg_clk and keeps the crossing's maximum delay above.
-set_false_path -setup -from [get_clocks clk] -through [get_pins {u_tile*/scan_in[*]}]
+# the back end repairs hold on these links for shift. Tile 0's scan_in[0] is left out: its link comes
+# from the lockup latch after chain 0's reg_clk flops and keeps the crossing's maximum delay above.
+# (A form with -from [get_clocks clk] matched no path in sign-off.)
+set_false_path -setup -through [get_pins {u_tile0/scan_in[1] u_tile0/scan_in[2] u_tile0/scan_in[3] u_tile0/scan_in[4] u_tile0/scan_in[5] u_tile0/scan_in[6] u_tile0/scan_in[7] \
+  u_tile1/scan_in[*] u_tile2/scan_in[*] u_tile3/scan_in[*] u_tile4/scan_in[*] u_tile5/scan_in[*] u_tile6/scan_in[*] \
+  u_tile7/scan_in[*]}]

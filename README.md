@@ -98,8 +98,9 @@ in the next top build, which `make npu_top-final` starts from its floorplan.
   without a bound (the scan-link setup exception covered it) and no port budget for `scan_in` in func
   and mbist. Both are fixed in the SDC and the configuration, and an early run passes; the re-check on
   the routed top is in the record.
-- Top routing check: the router's checker was killed for memory (exit -9) while other runs shared
-  the machine; it needs a run of its own (rerun in the record).
+- Top routing check: run on its own, it finds the router's 21 markers (6 M3 spacing faults between
+  VSS via stacks over the spine and signal wires, 15 rectangle-only faults on the double-width clock
+  trunk). The grid and trunk changes above touch both; not yet built.
 - Chip clock insertion misses 595 ps (551 to 702 ps routed), and the skew root to flop is 151 ps; the
   trunk takes about 330 ps to the tile pins.
 - Top static IR drop: the last valid figure is 2.99% on VDD and 2.80% on VSS against the top's share
