@@ -228,3 +228,15 @@ minutes: 5 of 9 items pass, and the checker finds the router's 21 markers::
     fail rules/Rect_Only/M5: 9 ... clk at 0.582 495.964 um ...
     fail rules/Rect_Only/M6: 3 ... clk at 0.208 495.952 um ...
 
+The ir part of the same rerun, with each tile at 62.31 mW::
+
+    fail drop/VDD: 2.9876 % (at most 2), 20.9 mV at u_tile3 (80.028, 837.357)
+    fail drop/VSS: 2.8056 % (at most 2), 19.6 mV at u_tile6 (265.842, 610.713)
+
+the figures of the first full run at 8a9ca4f.
+
+A re-check of ``sdc,constrained,exceptions`` with the first fix (the scan-link exception starting in
+``clk``, ``build/signoff/npu_top.sdc``) passed constrained 33 of 33 and sdc 44 of 44, but its three
+scan-link exceptions matched no path, so that form was replaced by one naming every tile ``scan_in``
+pin but tile 0's ``scan_in[0]``.
+

@@ -28,8 +28,9 @@ Both levels are routed, have a GDS and have had every `signoff run` check. Every
   (`runs/npu_top_signoff_rebuild.rst`). It passes lock, design, bench, coverage, mutants, size,
   structure, equivalence, RTL comparison, gate-level runs, placement, crossings, LVS, grid, macros,
   parasitics, corners and goals. It misses DRC (V6 spacing in its own supply grid, and width and
-  bend rules on the double-width clock trunk), setup by 94.5 ps after routing, small hold misses, the
-  clock checks (port skew, `tck` clock slew), slew, and the tile level. The flow changes that answer
+  bend rules on the double-width clock trunk), the router's 21 markers, setup by 94.5 ps after routing,
+  small hold misses, the clock checks (port skew, `tck` clock slew), slew, IR drop (2.99%) and the tile
+  level. The flow changes that answer
   DRC (grid cut pitch, trunk width) and the constraint fixes that the run called for are committed and
   not yet built.
 - Earlier top runs: the first full run at 8a9ca4f (`runs/npu_top_signoff.rst`) was stopped before
@@ -54,7 +55,7 @@ Both levels are routed, have a GDS and have had every `signoff run` check. Every
 | Top hold, extracted | no violation in four modes | -4.6 ps at SS, -1.4 ps at TT, -17.4 ps at FF in every mode (open); the -504 ps in shift on the register port's command D pins is left out of shift by an exception with its reason | top sign-off and its rerun, fbb99d4 build |
 | Tile slew, clock slew | Liberty's and 60 ps | 6 pins at up to 0.347 ns, 21 clock pins at up to 108 ps (open) | tile sign-off, 358e1fd |
 | DRC, LVS | clean | tile clean; top LVS clean, top DRC six rules: V6 spacing in its grid, width and bend on the clock trunk (open) | tile sign-off, 358e1fd; top sign-off, fbb99d4 build |
-| Static IR drop | tile 0.4%, top 2.0% | tile 0.62%, top 2.99% (open) | tile sign-off, 358e1fd; top sign-off, 8a9ca4f |
+| Static IR drop | tile 0.4%, top 2.0% | tile 0.62%, top 2.99% on VDD and 2.81% on VSS (open) | tile sign-off, 358e1fd; top rerun, fbb99d4 build |
 | SLVT share | at most 35% | tile 9.3%; top 6.9% of its own cells, 8.9% with its tiles | `scripts/check_vt_share.py`, fbb99d4 build |
 | Four-state reset, `tck` held | no unknown control output | RTL and the routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the fbb99d4 build |
 | Tile clock insertion and skew | at most 350 ps, 100 ps | 225 to 313 ps, skew 88 ps, extracted | `scripts/check_clock_tree.tcl` on the final tile, 358e1fd |
@@ -103,9 +104,11 @@ in the next top build, which `make npu_top-final` starts from its floorplan.
   trunk). The grid and trunk changes above touch both; not yet built.
 - Chip clock insertion misses 595 ps (551 to 702 ps routed), and the skew root to flop is 151 ps; the
   trunk takes about 330 ps to the tile pins.
-- Top static IR drop: the last valid figure is 2.99% on VDD and 2.80% on VSS against the top's share
-  of 2.0%, worst at tile pins (8a9ca4f). The run of the fbb99d4 build counted the tiles at 0 mW and
-  does not stand; the configuration now names the tile's power.
+- Top static IR drop: 2.99% on VDD and 2.81% on VSS against the top's share of 2.0%, worst at tile
+  pins (`u_tile3` on VDD, `u_tile6` on VSS), with each tile at 62.31 mW, now named in the
+  configuration (the first part of the run had counted the tiles at 0 mW, since no tile run was in
+  its build folder). Where the drop builds up between the bumps and the tiles' M6 pins is not yet
+  examined.
 - Top cells: 57,713 routed against a ceiling of 30,000, after 9,067 hold buffers and repair. The top
   is 2.8 times its cell estimate at synthesis; the drain buffers and row registers set it (see
   `runs/trial_synthesis.rst`).
