@@ -240,3 +240,7 @@ A re-check of ``sdc,constrained,exceptions`` with the first fix (the scan-link e
 scan-link exceptions matched no path, so that form was replaced by one naming every tile ``scan_in``
 pin but tile 0's ``scan_in[0]``.
 
+The part with ``--record`` wrote the top's figures to ``runs/signoff.csv``, among them a power of
+18.7 mW without the tiles. Those rows are not committed, so the record check still compares the
+tile's figures only.
+

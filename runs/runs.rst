@@ -28,6 +28,8 @@ Tile, rebuilt              detailed route   n/a       0         -6.6      0     
 Top rebuilt, clock tree    clock tree       -2.7      -3        +3.5      n/a         n/a        n/a         b5a036e
 Top rebuilt, global route  global route     -19.1     -36       +3.2      0           n/a        n/a         b5a036e
 Top rebuilt, routed        detailed route   n/a       n/a       n/a       0           21         264,248     b5a036e
+Top, make build            global route     -19.1     -36       +3.2      0           n/a        n/a         fbb99d4
+Top, make build            detailed route   -94.5     -1,359    -17.4     0           21         264,248     fbb99d4
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -43,3 +45,6 @@ copy of the scan-stitched top, with hold repair at 10 ps (10,901 buffers, ``runs
 it has not been routed.
 The rebuilt rows come from the build on a new machine (``runs/npu_top_rebuild.rst``). The rebuilt
 tile's setup figure was not read at the flow stage, and its other figures match the routed tile.
+The make-build rows come from ``make npu_top-final`` in a clean build folder
+(``runs/npu_top_signoff_rebuild.rst``); the routed row's timing is the final stage's, extracted, with
+the flow's SDC and no repair after routing.
