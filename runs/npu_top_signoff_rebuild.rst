@@ -244,3 +244,30 @@ The part with ``--record`` wrote the top's figures to ``runs/signoff.csv``, amon
 18.7 mW without the tiles. Those rows are not committed, so the record check still compares the
 tile's figures only.
 
+
+Worst slack of each mode and corner in the rerun (``scripts/slack_table.py`` on its report), with
+the endpoint where it misses::
+
+  =======  ======  ==========================================================  ==========================================================
+  Mode     Corner  Setup (ps), worst endpoint                                  Hold (ps), worst endpoint
+  =======  ======  ==========================================================  ==========================================================
+  func     SS      -94.5 gen_row[1].u_merge.above_data[91]_reg                 -4.6 gen_row[2].u_merge.u_left_buffer.entries[423]_reg
+  func     TT      +39.1                                                       -1.4 gen_row[3].u_merge.u_right_buffer.entries[119]_reg
+  func     FF      +133.8                                                      -17.3 u_tap.data_next[39]_reg
+  shift    SS      -4.2 u_tap.data_next[2]_reg                                 -4.6 gen_row[2].u_merge.u_left_buffer.entries[423]_reg
+  shift    TT      +267.6                                                      -1.4 gen_row[3].u_merge.u_right_buffer.entries[119]_reg
+  shift    FF      +410.6                                                      -17.4 u_tap.data_next[39]_reg
+  capture  SS      -94.5 gen_row[1].u_merge.above_data[91]_reg                 -4.6 gen_row[2].u_merge.u_left_buffer.entries[423]_reg
+  capture  TT      +39.1                                                       -1.4 gen_row[3].u_merge.u_right_buffer.entries[119]_reg
+  capture  FF      +133.8                                                      -17.3 u_tap.data_next[39]_reg
+  mbist    SS      -94.5 gen_row[1].u_merge.above_data[91]_reg                 -4.6 gen_row[2].u_merge.u_left_buffer.entries[423]_reg
+  mbist    TT      +39.1                                                       -1.4 gen_row[3].u_merge.u_right_buffer.entries[119]_reg
+  mbist    FF      +133.8                                                      -17.3 u_tap.data_next[39]_reg
+  =======  ======  ==========================================================  ==========================================================
+
+``--only sdc,constrained,exceptions,slack -j 10`` with the committed SDC of c3502ed
+(``build/signoff/npu_top.sdc2``): slack gives the same 56 of 72 items and the same figures as the
+table above, so the scan links into the tiles stay out of setup and the tile 0 crossing adds no miss.
+
+A CI dry run of bfa3264 in a clean clone (``env -i``, ``SIGNOFF_JOBS=4``, ``NUM_THREADS=2``) passed
+8 of 8 steps.
