@@ -267,7 +267,8 @@ the endpoint where it misses::
 
 ``--only sdc,constrained,exceptions,slack -j 10`` with the committed SDC of c3502ed
 (``build/signoff/npu_top.sdc2``): slack gives the same 56 of 72 items and the same figures as the
-table above, so the scan links into the tiles stay out of setup and the tile 0 crossing adds no miss.
+table above, so the scan links into the tiles stay out of setup and the tile 0 crossing adds no miss. The
+same part passes constrained 33 of 33, exceptions 3 of 3 and sdc 44 of 44.
 
 A CI dry run of bfa3264 in a clean clone (``env -i``, ``SIGNOFF_JOBS=4``, ``NUM_THREADS=2``) passed
 8 of 8 steps.

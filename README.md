@@ -31,8 +31,9 @@ Both levels are routed, have a GDS and have had every `signoff run` check. Every
   bend rules on the double-width clock trunk), the router's 21 markers, setup by 94.5 ps after routing,
   small hold misses, the clock checks (port skew, `tck` clock slew), slew, IR drop (2.99%) and the tile
   level. The flow changes that answer
-  DRC (grid cut pitch, trunk width) and the constraint fixes that the run called for are committed and
-  not yet built.
+  DRC (grid cut pitch, trunk width) are committed and not yet built. The constraint fixes that the run
+  called for (a crossing bound hidden by an exception, a port budget for `scan_in`) were checked again
+  on the same database and pass constrained, exceptions and sdc.
 - Earlier top runs: the first full run at 8a9ca4f (`runs/npu_top_signoff.rst`) was stopped before
   its DRC ended; the hand-run rebuild of `runs/npu_top_rebuild.rst` gave the same database as the
   `make` build above.
@@ -95,10 +96,6 @@ in the next top build, which `make npu_top-final` starts from its floorplan.
   `u_registers.busy_cycles[5][19]` 90 ps from the mean at SS) and clock slew on the `tck` tree at TT
   (72 pins over 60 ps, worst 485 ps at `u_tap.u_done_sync.meta_reg`). Top slew: 519 pins over
   0.32 ns at SS, worst on a `tck` leaf net (0.584 ns) and long repaired nets.
-- Top constraints: the run found the crossing from chain 0's `reg_clk` lockup latch into tile 0
-  without a bound (the scan-link setup exception covered it) and no port budget for `scan_in` in func
-  and mbist. Both are fixed in the SDC and the configuration, and an early run passes; the re-check on
-  the routed top is in the record.
 - Top routing check: run on its own, it finds the router's 21 markers (6 M3 spacing faults between
   VSS via stacks over the spine and signal wires, 15 rectangle-only faults on the double-width clock
   trunk). The grid and trunk changes above touch both; not yet built.
