@@ -26,9 +26,11 @@ set route_threads 8
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ELECTRICAL REPAIR
-# Slew and load limits are kept 20% short of the Liberty limits at global route, since long nets come
-# out of extraction slower than their estimate (runs/npu_top_correlation.rst).
-set slew_margin 20
+# Slew and load limits are kept short of the Liberty limits at global route, since long nets come
+# out of extraction slower than their estimate (runs/npu_top_correlation.rst). At a 20% slew margin,
+# 237 pins ended over 0.32 ns extracted, most at the end of 160 to 200 um nets on M5 driven by a
+# BUFx3, which the repair at global route had left alone (runs/npu_top_signoff_00ae88e.rst).
+set slew_margin 45
 set cap_margin 20
 
 # PARASITIC ESTIMATES

@@ -197,24 +197,26 @@ lappend trunk_nets $band_net
 dict set row_nets $band_y $band_net
 set tap_ys [lsort -real [dict keys $row_nets]]
 
-# A register of row r's merge, broadcast or status stage hangs on row r's tap when it lies within
-# 0.6 row pitches of it. By distance alone, row 1's merge entries near the channel above went to row
-# 2 on the northern side buffer, and tile 1's drain into them missed hold at FF by 3 ps
-# (runs/npu_top_signoff_67d4670.rst). Registers that placement put further away, such as row 0's
-# MBIST fail flags, which spread up the spine, stay with the nearest row, since a hub 400 um from
-# its tap ended 130 ps late.
+# Registers in the south band hang on a band tap. Above it, a register of row r's merge, broadcast
+# or status stage hangs on row r's tap when it lies within 0.6 row pitches of it. By distance alone,
+# row 1's merge entries near the channel above went to row 2 on the northern side buffer, and tile
+# 1's drain into them missed hold at FF by 3 ps (runs/npu_top_signoff_67d4670.rst). The band comes
+# first, since row 0's broadcast registers in the band, hung on row 0's tap by name, missed hold at
+# FF by 11.5 ps from the band's input registers (runs/npu_top_signoff_00ae88e.rst). Registers that
+# placement put further away, such as row 0's MBIST fail flags, which spread up the spine, stay with
+# the nearest row, since a hub 400 um from its tap ended 130 ps late.
 set row_reach [expr {0.6 * ([lindex $tile_ys end] - [lindex $tile_ys 0]) / ([llength $tile_ys] - 1)}]
 
 proc nearest_row {term} {
   global tile_ys band_y stack_bottom row_reach
   lassign [$term getAvgXY] found x y
   set y [microns $y]
+  if {$y < $stack_bottom} {
+    return $band_y
+  }
   if {[regexp {^gen_row\[([0-9]+)\]\.} [string map {\\ {}} [[$term getInst] getName]] -> row]
       && abs([lindex $tile_ys $row] - $y) <= $row_reach} {
     return [lindex $tile_ys $row]
-  }
-  if {$y < $stack_bottom} {
-    return $band_y
   }
   set nearest [lindex $tile_ys 0]
   foreach tap_y $tile_ys {
@@ -304,10 +306,21 @@ proc centre {items} {
 # capture_lead earlier than the rest. A tile's drain outputs change 274 ps after its clock pin at SS
 # and 155 ps at FF, about when the top's registers are clocked, so without the lead every such bit
 # needs hold buffers; the entries' paths onwards gain the same time for setup.
+#
+# A merge stage's output registers (named after the bus into the row below, u_merge.above_data) get
+# hubs clocked merge_lag later than the rest, with the copies of their clock gate. Their data comes
+# from the stage's turn and buffer registers through the grant, a 112-bit select and a wire towards
+# the row below, and their gate's enable from the row below's ready register, and these paths missed
+# setup at SS by up to 27 ps extracted and 45 ps at global route (runs/npu_top_signoff_00ae88e.rst).
+# The registers' own paths onwards, into the row below's buffer, had 560 ps of slack.
 set region_span 60.0
 set capture_lead 30.0
+set merge_lag 45.0
 
 proc register_class {term} {
+  if {[string match {*u_merge.above_data*} [[$term getInst] getName]]} {
+    return late
+  }
   set data [[$term getInst] findITerm D]
   if {$data eq "NULL" || [$data getNet] eq "NULL"} {
     return other
@@ -358,6 +371,7 @@ dict for {y items} $row_items {
 }
 set band_taps 0
 set capture_hubs {}
+set late_hubs {}
 foreach tap_group $tap_groups {
   lassign $tap_group y items
   if {$y == $band_y} {
@@ -367,13 +381,16 @@ foreach tap_group $tap_groups {
   } else {
     set tap_net [dict get $row_taps $y]
   }
-  foreach class {capture other} {
+  foreach class {capture late other} {
     foreach region [regions [lmap item $items {expr {[lindex $item 4] eq $class ? $item : [continue]}}] $region_span] {
       if {![llength $region]} continue
       lassign [centre $region] x y_centre
       set hub_net [clock_buffer clkbuf_hub_[llength $hubs] $tap_master [microns $x] [microns $y_centre] $tap_net]
       if {$class eq "capture"} {
         dict set capture_hubs clkbuf_hub_[llength $hubs] 1
+      }
+      if {$class eq "late"} {
+        dict set late_hubs clkbuf_hub_[llength $hubs] 1
       }
       lappend hubs $hub_net
       set owners {}
@@ -425,8 +442,8 @@ foreach tap_group $tap_groups {
   }
 }
 set copy_count [expr {[tcl::mathop::+ 0 {*}[dict values $copies]] - [dict size $copies]}]
-puts [format "%d hubs (%d for tile captures), %d register taps for %d free registers, %d clock gates of clk with %d copies" \
-  [llength $hubs] [dict size $capture_hubs] [llength $register_taps] [llength $register_sinks] [llength $gate_sinks] $copy_count]
+puts [format "%d hubs (%d for tile captures, %d for merge outputs), %d register taps for %d free registers, %d clock gates of clk with %d copies" \
+  [llength $hubs] [dict size $capture_hubs] [dict size $late_hubs] [llength $register_taps] [llength $register_sinks] [llength $gate_sinks] $copy_count]
 
 # TREES
 # Register taps, and the ordinary trees of reg_clk and tck with the nets behind reg_clk's gates
@@ -464,6 +481,41 @@ foreach name {reg_clk tck} {
     $term connect $root
   }
 }
+
+# PORT WIRES
+# The wire from a port buffer to its tree's root, 465 um for tck, is repeated every repeat_distance,
+# east along the south band at the port's height and then north to the root along the spine, both
+# free of tiles.
+set port_repeaters 0
+foreach name {reg_clk tck} {
+  set net [$block findNet clknet_clkbuf_port_$name]
+  lassign [[[$block findInst clkbuf_port_$name] findITerm Y] getAvgXY] found x0 y0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x1 y1
+    set across [expr {abs($x1 - $x0)}]
+    set length [expr {$across + abs($y1 - $y0)}]
+    set count [expr {int(ceil([microns $length] / $repeat_distance)) - 1}]
+    set input $net
+    for {set index 1} {$index <= $count} {incr index} {
+      set step [expr {$index * $length / ($count + 1)}]
+      if {$step <= $across} {
+        set x [expr {$x0 + ($x1 >= $x0 ? $step : -$step)}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($step - $across)}]
+      }
+      set input [clock_buffer clkbuf_port_${name}_repeater_[incr port_repeaters] $repeat_master \
+        [microns $x] [microns $y] $input]
+    }
+    if {$count > 0} {
+      $term disconnect
+      $term connect $input
+    }
+  }
+}
+puts "$port_repeaters repeaters between the tck and reg_clk port buffers and their roots"
 
 # FAR SINKS OF TCK AND REG_CLK
 # The tree builder can leave a leaf with a few sinks far across the block: a tck leaf in the spine drove
@@ -736,7 +788,12 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set edits {}
   dict for {tap pins} $tap_pins {
     set name clkbuf_tap_delay_[regsub -all {[^A-Za-z0-9_]+} [string map {\\ {}} $tap] _]
-    set aim [expr {[dict exists $capture_hubs $tap] ? $target - $capture_lead : $target}]
+    set aim $target
+    if {[dict exists $capture_hubs $tap]} {
+      set aim [expr {$target - $capture_lead}]
+    } elseif {[dict exists $late_hubs $tap]} {
+      set aim [expr {$target + $merge_lag}]
+    }
     set count [expr {[existing_chain $name] + int(floor(($aim - [mean [arrivals $pins]]) / $unit + 0.5))}]
     lappend edits [list $name $tap [expr {max(0, $count)}]]
   }
@@ -790,18 +847,22 @@ puts [format "root to flop through the tiles %.1f to %.1f ps (tile %.1f to %.1f 
   [expr {min($first, $pin_first + $tile_min)}] [expr {max($last, $pin_last + $tile_max)}] $tile_min $tile_max]
 
 # TRUNK WIRES
-# Three times the width and twice the spacing on the clock layers from M4 up. The deck forbids a
+# Three times the width and twice the spacing on the clock layers M6 and M7. The deck forbids a
 # width that is an even multiple of the layer's minimum (M4.W.3, M5.W.3, M6.W.3), which the double
-# width of the first builds broke (runs/npu_top_signoff_rebuild.rst).
+# width of the first builds broke (runs/npu_top_signoff_rebuild.rst). On M4 and M5, which the trunk
+# uses only to reach a buffer's pin, a wide wire bent into the via stack and broke M4.AUX.3 and
+# M5.AUX.3, and the router marked it as a non-rectangular shape, as it did where the wide wire met
+# the clk pin (runs/npu_top_signoff_00ae88e.rst). So those layers keep the default rule, and the
+# 2 um net from the clk pin to the entry buffer is left out.
 set dbu [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
-foreach name {M4 M5 M6 M7} {
+foreach name {M6 M7} {
   set layer [$tech findLayer $name]
   lappend widths $name [expr {3.0 * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach net $trunk_nets {
+foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
