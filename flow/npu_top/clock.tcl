@@ -306,21 +306,10 @@ proc centre {items} {
 # capture_lead earlier than the rest. A tile's drain outputs change 274 ps after its clock pin at SS
 # and 155 ps at FF, about when the top's registers are clocked, so without the lead every such bit
 # needs hold buffers; the entries' paths onwards gain the same time for setup.
-#
-# A merge stage's output registers (named after the bus into the row below, u_merge.above_data) get
-# hubs clocked merge_lag later than the rest, with the copies of their clock gate. Their data comes
-# from the stage's turn and buffer registers through the grant, a 112-bit select and a wire towards
-# the row below, and their gate's enable from the row below's ready register, and these paths missed
-# setup at SS by up to 27 ps extracted and 45 ps at global route (runs/npu_top_signoff_00ae88e.rst).
-# The registers' own paths onwards, into the row below's buffer, had 560 ps of slack.
 set region_span 60.0
 set capture_lead 30.0
-set merge_lag 45.0
 
 proc register_class {term} {
-  if {[string match {*u_merge.above_data*} [[$term getInst] getName]]} {
-    return late
-  }
   set data [[$term getInst] findITerm D]
   if {$data eq "NULL" || [$data getNet] eq "NULL"} {
     return other
@@ -371,7 +360,6 @@ dict for {y items} $row_items {
 }
 set band_taps 0
 set capture_hubs {}
-set late_hubs {}
 foreach tap_group $tap_groups {
   lassign $tap_group y items
   if {$y == $band_y} {
@@ -381,16 +369,13 @@ foreach tap_group $tap_groups {
   } else {
     set tap_net [dict get $row_taps $y]
   }
-  foreach class {capture late other} {
+  foreach class {capture other} {
     foreach region [regions [lmap item $items {expr {[lindex $item 4] eq $class ? $item : [continue]}}] $region_span] {
       if {![llength $region]} continue
       lassign [centre $region] x y_centre
       set hub_net [clock_buffer clkbuf_hub_[llength $hubs] $tap_master [microns $x] [microns $y_centre] $tap_net]
       if {$class eq "capture"} {
         dict set capture_hubs clkbuf_hub_[llength $hubs] 1
-      }
-      if {$class eq "late"} {
-        dict set late_hubs clkbuf_hub_[llength $hubs] 1
       }
       lappend hubs $hub_net
       set owners {}
@@ -442,8 +427,8 @@ foreach tap_group $tap_groups {
   }
 }
 set copy_count [expr {[tcl::mathop::+ 0 {*}[dict values $copies]] - [dict size $copies]}]
-puts [format "%d hubs (%d for tile captures, %d for merge outputs), %d register taps for %d free registers, %d clock gates of clk with %d copies" \
-  [llength $hubs] [dict size $capture_hubs] [dict size $late_hubs] [llength $register_taps] [llength $register_sinks] [llength $gate_sinks] $copy_count]
+puts [format "%d hubs (%d for tile captures), %d register taps for %d free registers, %d clock gates of clk with %d copies" \
+  [llength $hubs] [dict size $capture_hubs] [llength $register_taps] [llength $register_sinks] [llength $gate_sinks] $copy_count]
 
 # TREES
 # Register taps, and the ordinary trees of reg_clk and tck with the nets behind reg_clk's gates
@@ -788,12 +773,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set edits {}
   dict for {tap pins} $tap_pins {
     set name clkbuf_tap_delay_[regsub -all {[^A-Za-z0-9_]+} [string map {\\ {}} $tap] _]
-    set aim $target
-    if {[dict exists $capture_hubs $tap]} {
-      set aim [expr {$target - $capture_lead}]
-    } elseif {[dict exists $late_hubs $tap]} {
-      set aim [expr {$target + $merge_lag}]
-    }
+    set aim [expr {[dict exists $capture_hubs $tap] ? $target - $capture_lead : $target}]
     set count [expr {[existing_chain $name] + int(floor(($aim - [mean [arrivals $pins]]) / $unit + 0.5))}]
     lappend edits [list $name $tap [expr {max(0, $count)}]]
   }
