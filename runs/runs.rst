@@ -36,6 +36,12 @@ Top, new tree and grid     detailed route   -53.7     -71       -5.0      0     
 Tile, new flow             global route     +18.8     0         +9.1      0           n/a        16,975      8a342a5
 Tile, new flow, signed     detailed route   +23.8     0         +6.7      0           0          16,975      8a342a5
 Top, trial M6/M7 clocks    global route     -16.3     -136      +2.1      0           n/a        n/a         00ae88e
+Top, signed-off tile       clock tree       -1.0      n/a       +5.8      n/a         n/a        n/a         00ae88e
+Top, signed-off tile       global route     -45.5     -541      -2.9      0           n/a        264,703     00ae88e
+Top, signed-off tile       detailed route   -38.2     -368      -11.1     0           13         264,703     00ae88e
+Top, band and port fixes   clock tree       +8.3      0         +7.9      n/a         n/a        264,254     7a001f1
+Top, band and port fixes   global route     -4.8      -7        -0.2      0           n/a        265,067     7a001f1
+Top, band and port fixes   detailed route   -20.5     -102      -11.1     0           4          265,067     7a001f1
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -61,3 +67,6 @@ The new-flow tile rows are ``make npu_tile-final`` at 8a342a5; the routed row is
 extracted, and the tile then passed sign-off (``runs/npu_tile_signoff_8a342a5.rst``). The trial row
 is the top's clock and global-route stages with the clock layers of 00ae88e on a copy of the
 scan-stitched top of the 67d4670 build (``runs/npu_top_clock.rst``).
+The signed-off-tile rows are ``make npu_top-final`` on the tile of 8a342a5 with the flow of 533d5c5
+(``runs/npu_top_signoff_00ae88e.rst``), and the band-and-port rows the same at 7a001f1
+(``runs/npu_top_signoff_7a001f1.rst``); their routed rows are the final stage's, extracted.
