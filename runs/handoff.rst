@@ -134,10 +134,22 @@ Liberty, the TT SPEF of both levels and each mode's SDC, packaged 26 views with 
   PASS netlist npu_top: 59293 instances, ports as in the LEF, every driver annotated in SPEF SS, TT, FF
   PASS gds build/handoff/npu_top/npu_top.gds: top cell npu_top, 345.870 x 956.070 um ..., 8 npu_tile
 
+The 7a001f1 build
+-----------------
+
+``make handoff-package`` and ``make -k check-views`` ran again on ``build/`` with the top built at
+7a001f1 (``runs/npu_top_signoff_7a001f1.rst``) and the signed-off tile of 8a342a5. They wrote the
+top's LEF and Liberty from the new final database, the TT SPEF and each mode's SDC, packaged 26 views
+with the manifest, and all 14 read-backs passed::
+
+  PASS abstract npu_top: 756 pins in the LEF and in each Liberty view, 345.87 x 956.07 um, paths S ...
+  PASS netlist npu_top: 61977 instances, ports as in the LEF, every driver annotated in SPEF SS, T ...
+  PASS gds build/handoff/npu_top/npu_top.gds: top cell npu_top, 345.870 x 956.070 um at (0.000, 0.000), 238 cells, 8 npu_tile, ...
+
 Not checked
 -----------
 
-- The package of the 67d4670 build carries a top that is not signed off (``runs/npu_top_signoff_67d4670.rst``).
+- The package of the 7a001f1 build carries a top that is not signed off (``runs/npu_top_signoff_7a001f1.rst``).
 - The read-back shows that each view is complete and consumable. It does not judge its content: the
   GDS is not run through DRC or LVS here, the Liberty arcs are not compared with flat timing, and the
   LEF is compared with the Liberty and the netlist by pin name and direction, and with the GDS by its
