@@ -7,7 +7,7 @@ design is eight hardened tiles (`npu_tile`, 8 lanes, 16 activation banks and 4 w
 each, 160 SRAM macros in all) and a top level (`npu_top`) with the 512-bit broadcast, the drain and
 requantization, the register port, the TAP and the MBIST controller.
 
-![Routed top with its eight tiles, 00ae88e](runs/npu_top_routed_00ae88e.png)
+![Routed top with its eight tiles, 7a001f1](runs/npu_top_routed_7a001f1.png)
 
 The specification is in `doc/plan.rst`, what is seen at the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the views, clocks, power
@@ -23,20 +23,21 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   260 ps), gives SIGNOFF PASS in a full run: hold +9.7 ps, setup +23.8 ps, IR 0.28%, clock slew
   41.2 ps, DRC and LVS clean (`runs/npu_tile_signoff_8a342a5.rst`). Its clock is 251.9 to 286.1 ps
   from its pin with 34.3 ps of skew.
-- The top was rebuilt by `make npu_top-final` at 00ae88e on that tile, with its clock nets on M6 and
-  M7, row registers on their own row's tap, port buffers on `tck` and `reg_clk`, and a keep-out one
-  row beyond the tiles' halo (`runs/npu_top_signoff_00ae88e.rst`, `runs/npu_top_clock.rst`). Its full
-  sign-off run passes 21 checks, IR among them (VSS 1.55%, was 4.27%) and levels, and misses slack,
-  slew, `tck` clock slew, DRC (four markers where the trunk's wide wires bend into a pin), routing
-  and LVS (one router short). Chip clock skew is 84.0 ps and passes; insertion is 615.9 ps against
-  595.
+- The top was rebuilt by `make npu_top-final` at 7a001f1 on that tile, with the band's registers on
+  the band's own taps, a repeated wire from the `tck` port buffer to its root, the trunk's wide rule on
+  M6 and M7 only, `scan_in` timed in the back end, and a 45% slew margin at global route
+  (`runs/npu_top_signoff_7a001f1.rst`). Its full sign-off run with `--record` passes DRC (672
+  windows) and LVS for the first time, with IR, levels and the function checks, and misses slack
+  (setup -11.5 ps on 5 endpoints, hold -10.5 ps at FF), slew on 9 pins, `tck` clock slew and routing
+  (4 router markers at the VSS via stacks on the spine's centre line). Chip clock skew is 80.1 ps and
+  passes; insertion is 609.6 ps against 595.
 - The ECO stage repairs on the extracted parasitics (on the fbb99d4 build it took setup from -94.5 to
   +11.5 ps and hold from -17.4 to +10.0 ps before its route), but its route is a second full route, so
   the final views still come from the route stage (`runs/npu_top_eco.rst`).
 - Test and hand-off: the test protocol (`doc/test_protocol.rst`) and a chain description generated
-  from the final netlists (`doc/scan_chains.rst`, regenerated for the 00ae88e build), which the scan
+  from the final netlists (`doc/scan_chains.rst`, regenerated for the 7a001f1 build), which the scan
   shift and MBIST netlist runs read. `make handoff-package` and `make check-views` package and read
-  back every view (14 of 14 on the 67d4670 build, `runs/handoff.rst`); not rerun on the 00ae88e build.
+  back every view (14 of 14 on the 7a001f1 build, `runs/handoff.rst`).
 - Mutants: tile 93.3% and 95.0% (control), top 100% and 90.0%; the survivors are explained in
   `runs/mutant_survivors.rst`.
 
@@ -45,58 +46,57 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
 | Throughput, lowest tile between fills | at least 5.6 entries a cycle | 6.151 | tile sign-off bench, 358e1fd |
 | Throughput per lane | at least 0.7 | 0.769 | tile sign-off bench, 358e1fd |
 | Activation latency from request | at most 5 cycles | 5 cycles (C0 to C4) | tile RTL, `doc/plan.rst` |
-| Bench runs on the RTL | all pass | every bench item passes, 15 at the tile and 17 at the top | tile sign-off, 8a342a5; top sign-off, 00ae88e build |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | tile sign-off, 8a342a5; top sign-off, 00ae88e build |
+| Bench runs on the RTL | all pass | every bench item passes, 15 at the tile and 17 at the top | tile sign-off, 8a342a5; top sign-off, 7a001f1 |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | tile sign-off, 8a342a5; top sign-off, 7a001f1 |
 | Coverage, lines and branches | at least 90% | tile 99.4%, 99.3%; top 99.8%, 99.8% | tile sign-off, 358e1fd; top sign-off, fbb99d4 |
 | Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 95.0% with the tile bench of its own (90.0% by the design bench alone); top 100%, 90.0% | tile mutants run of 0284af2 (`runs/mutant_survivors.rst`); top sign-off, fbb99d4 |
 | Tile cells | estimate 25,000, ceiling 50,000 | 27,290 synthesized, 37,147 routed | tile sign-off, 8a342a5 |
-| Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,328 synthesized, 60,731 routed, over the ceiling after about 10,000 hold buffers and repair (open) | final stage, 00ae88e build |
+| Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,328 synthesized, 61,969 routed, over the ceiling after about 3,900 hold and 3,500 slew buffers and repair (open) | final stage, 7a001f1 |
 | Tile outline and utilization | 1:1.5 at 52% | 145.8 x 218.7 um, 51.7% placed, 55% routed | `scripts/check_utilization.py`, final stage, 8a342a5 |
 | Tile setup, SS, extracted, 5% OCV | no violation in four modes | +23.8 ps | tile sign-off, 8a342a5 |
 | Tile hold, FF, extracted | no violation in four modes | +9.7 ps | tile sign-off, 8a342a5 |
-| Top setup, SS, extracted, 5% OCV | no violation in four modes | -61.1 ps in func and capture (11 endpoints) (open) | top sign-off, 00ae88e build |
-| Top hold, extracted | no violation in four modes | -11.5 ps at FF on 158 endpoints, -1.2 ps at TT (open) | top sign-off, 00ae88e build |
+| Top setup, SS, extracted, 5% OCV | no violation in four modes | -11.5 ps in func, capture and mbist (5 endpoints) (open) | top sign-off, 7a001f1 |
+| Top hold, extracted | no violation in four modes | -10.5 ps at FF on 55 endpoints in func, shift and capture (open) | top sign-off, 7a001f1 |
 | Tile slew, clock slew | Liberty's and 60 ps | worst 0.289 ns, clock 41.2 ps | tile sign-off, 8a342a5 |
-| DRC, LVS | clean | tile clean; top DRC 4 markers at the trunk's pin ends (672 windows), LVS one short (open) | tile sign-off, 8a342a5; top sign-off, 00ae88e build |
-| Static IR drop | tile 0.4%, top 2.0% | tile 0.28% on VDD, 0.28% on VSS; top 1.51% on VDD, 1.55% on VSS | tile sign-off, 8a342a5; top sign-off, 00ae88e build |
-| SLVT share | at most 35% | tile 8.8%; top 6.9% of its own cells | `scripts/check_vt_share.py`, 8a342a5 tile, 00ae88e top |
-| Four-state reset, `tck` held | no unknown control output | RTL and the routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the 00ae88e build |
+| DRC, LVS | clean | tile clean; top DRC clean on 672 of 3,360 windows, LVS clean | tile sign-off, 8a342a5; top sign-off, 7a001f1 |
+| Static IR drop | tile 0.4%, top 2.0% | tile 0.28% on VDD, 0.28% on VSS; top 1.58% on VDD, 1.54% on VSS | tile sign-off, 8a342a5; top sign-off, 7a001f1 |
+| SLVT share | at most 35% | tile 8.8%; top 7.0% of its own cells, 8.5% of the chip | `scripts/check_vt_share.py`, 8a342a5 tile, 7a001f1 top |
+| Four-state reset, `tck` held | no unknown control output | RTL and the routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the 7a001f1 build |
 | Tile clock insertion and skew | at most 350 ps, 100 ps | 251.9 to 286.1 ps, skew 34.3 ps, extracted | `scripts/check_clock_tree.tcl`, 8a342a5 |
-| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 532.0 to 615.9 ps, skew 84.0 ps, routed and extracted (insertion open) | `scripts/check_clock_tree.tcl`, 00ae88e build |
+| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 529.5 to 609.6 ps, skew 80.1 ps, routed and extracted (insertion open) | `scripts/check_clock_tree.tcl`, 7a001f1 |
 | Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.48% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 8a342a5 |
-| Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,300 flops, chains of 7,724 to 7,732, scan wire 3.75% routed; shift simulation of every chain passes on the routed netlists, against `doc/scan_chains.rst` | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 00ae88e build |
-| Flat timing across the hierarchy | no violation in four modes, SS and FF | setup -53.5 ps at SS, hold -11.1 ps at FF in func, capture and mbist; shift hold -2.8 ps at FF (open) | `scripts/flat_timing.sh`, 00ae88e build |
-| MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 00ae88e build |
+| Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,300 flops, chains of 7,724 to 7,732, scan wire 3.72% routed; shift simulation of every chain passes on the routed netlists, against `doc/scan_chains.rst` | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 7a001f1 |
+| Flat timing across the hierarchy | no violation in four modes, SS and FF | setup -20.5 ps at SS, hold -11.1 ps at FF in func, capture and mbist; shift passes (open) | `scripts/flat_timing.sh`, 7a001f1 |
+| MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 7a001f1 |
 
 Figures are from the runs and commits named. SRAM timing and power rest on the typical-only fakeram
 views, so every figure that crosses a macro is an estimate. The tile was built by
-`make npu_tile-final` at 8a342a5 (its synthesis kept from the earlier build by content stamps) and the
-top by `make npu_top-final` on that tile with the flow of 533d5c5 (00ae88e with the tap halo of the
-floorplan, which landed in that commit; the build is named 00ae88e in the records). No tile file
-changed between the commits,
-and the commits after 533d5c5 change records, the pending list, the chain description and this file.
-Neither was built from an empty folder in one run.
+`make npu_tile-final` at 8a342a5 (its synthesis kept from the earlier build by content stamps), and
+the top by `make npu_top-final` at 7a001f1 on that tile, from its scan stage on, since its synthesis,
+floorplan and placement inputs had not changed. No tile file changed between the two commits, and the
+commits after 7a001f1 change records, the pending list and this file. Neither level was built from an
+empty folder in one run.
 
 ### Open
 
-The top items come from the top built at 00ae88e (`runs/npu_top_signoff_00ae88e.rst`).
+The top items come from the top built at 7a001f1 (`runs/npu_top_signoff_7a001f1.rst`).
 
-- Top setup -61.1 ps at SS on 11 endpoints: `scan_in[7]` over 700 um to a scan input in row 2, and
-  the drain merge stages' turn and valid registers, whose nets fan out to the 112-bit output mux
-  through chains of repeaters. The merge needs its select duplicated or registered. Hold -11.5 ps at FF
-  on 158 endpoints: band input-stream entries into row 0's broadcast registers, which the clock stage
-  hung on row 0's tap by name; the row rule must give way to the band. The ECO's repair fixes both
-  kinds on its own figures, but its route, a second full route, was not run.
-- Top slew (237 pins, worst 0.469 ns) and `tck` clock slew (230.6 ps on 106 pins): the `tck` root
-  buffer still sits at its sinks' centre, and the new port buffer drives the long wire to it.
-- Top DRC: 2 M4.AUX.3 and 2 M5.AUX.3 markers where the trunk's three-times-wide wires bend into a
-  pin, also seen by the router as rectangle-only faults. Routing: 13 router markers, one a VDD short
-  on a hold buffer chain at the south edge, which LVS reports too.
-- Chip clock insertion 615.9 ps against 595 (skew 84.0 ps passes). The routed top registers came out
-  up to 24 ps later than the clock stage's estimate; the trunk on M6 and M7 gained little.
-- Flat timing: setup -53.5 ps and hold -11.1 ps (the paths above), shift hold -2.8 ps at FF.
-- Top cells: 60,731 routed against a ceiling of 30,000, with about 10,000 hold buffers.
-- `runs/signoff.csv` has no top rows; they come with a full run with `--record`.
+- Top setup -11.5 ps at SS on 5 endpoints: row 1's buffer-space register reaches row 2's grant, its
+  112-bit output mux and its clock gate across the channel between the rows in one cycle. The merge
+  needs that ready registered inside row 2, or the repair on extracted parasitics.
+- Top hold -10.5 ps at FF on 55 endpoints: row 0's broadcast registers at the foot of row 0, 14 um
+  above the band, still hang on row 0's tap while the band entries that feed them hang on the band's
+  trunk; the band rule must take every register that a band register feeds.
+- Top slew on 9 pins (worst 0.42 ns) and `tck` clock slew (220.5 ps on 105 pins, the tree builder's
+  leaves over the TAP's data registers up the spine).
+- Routing: 4 router markers, all at the VSS via stacks of the M7 strap on the spine's centre line,
+  whose 0.5 um M3 landing bars cross the vertical M3 tracks every 0.54 um.
+- Chip clock insertion 609.6 ps against 595 (skew 80.1 ps passes); the tile's own flops reach 601.5 ps,
+  so the trunk must be about 20 ps faster.
+- Flat timing: setup -20.5 ps and hold -11.1 ps (the paths above); shift now passes.
+- Top cells: 61,969 routed against a ceiling of 30,000.
+- The ECO stage is a second full route, so it is not in the chain to the final views, and a repair
+  after routing has not been run on this build.
 
 ## Tools
 
