@@ -92,3 +92,45 @@ The trunk to the tile pins came out 1 to 10 ps later than the clock stage's 305.
 16 ps in the build before. The tile's latest flop sits at 601.5 ps,
 so the chip's insertion needs a trunk about 20 ps faster as well as an earlier target for the top's
 registers.
+
+Sign-off
+--------
+
+``signoff run signoff/npu_top.toml -j 12 --record`` (all checks, 167 minutes)::
+
+  SIGNOFF FAIL npu_top (not signed off): 23 passed; failed: drc, lvs, record; open: routing, slack,
+  clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+``drc``, ``lvs`` and ``record`` failed only because their pending rows no longer covered a miss, and
+the rows were removed; the run wrote the top's 15 figures to ``runs/signoff.csv``. With the pending
+list as it now stands, the same results give SIGNOFF OPEN.
+
+=============  ===========================================  ===========================================
+Check          00ae88e build                                7a001f1 build
+=============  ===========================================  ===========================================
+slack          setup -61.1 ps (11 endpoints), hold -11.5    setup -11.5 ps (5 endpoints), hold -10.5 ps
+               ps at FF (158 endpoints)                     at FF (55 endpoints)
+electrical     237 slew pins, worst 0.469 ns                9 slew pins at SS, worst 0.42 ns
+                                                            (``gen_row[1].u_status.above_fail[154]_reg/D``)
+clocks         ``tck`` slew 230.6 ps on 106 pins            ``tck`` slew 220.5 ps on 105 pins; the root's
+                                                            input is no longer over
+drc            672 windows: 2 M4.AUX.3, 2 M5.AUX.3          672 windows: no judged marker, passes
+lvs            1 short (VDD to a hold chain)                clean, passes
+routing        13 markers                                   2 M3 spacing faults at the VSS stacks
+IR drop        VDD 1.51%, VSS 1.55%, pass                   VDD 1.58%, VSS 1.54%, pass
+=============  ===========================================  ===========================================
+
+Passed as before: lock, size, structure, design, bench (17 runs), coverage, rtl, equiv, gatesim,
+mutants, grid, crossings, macros, placement, power, parasitics, corners, constrained, exceptions, sdc,
+ir, levels and goals.
+
+The ``tck`` wire repeaters took the root's input off the slew list, but the tree builder's leaves over
+the TAP's data registers, which spread up the spine with the MBIST fail flags that they capture, still
+have slow edges; the far-sink split acts only on leaves spanning more than 100 um, and these leaves
+need a tighter bound. The nine slew pins are long nets whose extracted slew stayed over the limit at
+the 45% margin, so the rest must come from the repair on extracted parasitics.
+
+Not run on this build: the repair on extracted parasitics and its route (the ECO stage), and the
+broken-view cases of ``make check-views-fails``. The in-session incremental route that the ECO needs
+was started as a trial on a copy of the routed tile and stopped before its first route ended, to
+leave the memory to the top's detailed route.
