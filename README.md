@@ -29,8 +29,8 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   (`runs/npu_top_signoff_7a001f1.rst`). Its full sign-off run with `--record` passes DRC (672
   windows) and LVS for the first time, with IR, levels and the function checks, and misses slack
   (setup -11.5 ps on 5 endpoints, hold -10.5 ps at FF), slew on 9 pins, `tck` clock slew and routing
-  (4 router markers at the VSS via stacks on the spine's centre line). Chip clock skew is 80.1 ps and
-  passes; insertion is 609.6 ps against 595.
+  (2 judged M3 spacing faults at the VSS via stacks on the spine's centre line). Its figures are in
+  `runs/signoff.csv`. Chip clock skew is 80.1 ps and passes; insertion is 609.6 ps against 595.
 - The ECO stage repairs on the extracted parasitics (on the fbb99d4 build it took setup from -94.5 to
   +11.5 ps and hold from -17.4 to +10.0 ps before its route), but its route is a second full route, so
   the final views still come from the route stage (`runs/npu_top_eco.rst`).
@@ -89,7 +89,7 @@ The top items come from the top built at 7a001f1 (`runs/npu_top_signoff_7a001f1.
   trunk; the band rule must take every register that a band register feeds.
 - Top slew on 9 pins (worst 0.42 ns) and `tck` clock slew (220.5 ps on 105 pins, the tree builder's
   leaves over the TAP's data registers up the spine).
-- Routing: 4 router markers, all at the VSS via stacks of the M7 strap on the spine's centre line,
+- Routing: 2 M3 spacing faults judged, of 4 router markers, all at the VSS via stacks of the M7 strap on the spine's centre line,
   whose 0.5 um M3 landing bars cross the vertical M3 tracks every 0.54 um.
 - Chip clock insertion 609.6 ps against 595 (skew 80.1 ps passes); the tile's own flops reach 601.5 ps,
   so the trunk must be about 20 ps faster.
