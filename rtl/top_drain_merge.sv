@@ -97,9 +97,15 @@ module top_drain_merge #(
   end
 
   // WEIGHTED ROUND ROBIN
+  // The choice is made from this row's own registers alone (turn and the buffer heads), and the
+  // ready from the row below only enables it. The ready crosses the channel between the rows late in
+  // the cycle, so it gates the output register's clock and the pops, but never the 112-bit select.
   logic [1:0] turn;
   logic [2:0] above_run;
   logic       load;
+  logic       choose_left;
+  logic       choose_right;
+  logic       choose_above;
   logic       grant_left;
   logic       grant_right;
   logic       grant_above;
@@ -107,29 +113,31 @@ module top_drain_merge #(
   assign load = !out_valid || out_ready;
 
   always_comb begin
-    grant_left  = 1'b0;
-    grant_right = 1'b0;
-    grant_above = 1'b0;
-    if (load) begin
-      case (turn)
-        TURN_RIGHT: begin
-          if (right_head_valid) grant_right = 1'b1;
-          else if (above_head_valid) grant_above = 1'b1;
-          else if (left_head_valid) grant_left = 1'b1;
-        end
-        TURN_ABOVE: begin
-          if (above_head_valid) grant_above = 1'b1;
-          else if (left_head_valid) grant_left = 1'b1;
-          else if (right_head_valid) grant_right = 1'b1;
-        end
-        default: begin
-          if (left_head_valid) grant_left = 1'b1;
-          else if (right_head_valid) grant_right = 1'b1;
-          else if (above_head_valid) grant_above = 1'b1;
-        end
-      endcase
-    end
+    choose_left  = 1'b0;
+    choose_right = 1'b0;
+    choose_above = 1'b0;
+    case (turn)
+      TURN_RIGHT: begin
+        if (right_head_valid) choose_right = 1'b1;
+        else if (above_head_valid) choose_above = 1'b1;
+        else if (left_head_valid) choose_left = 1'b1;
+      end
+      TURN_ABOVE: begin
+        if (above_head_valid) choose_above = 1'b1;
+        else if (left_head_valid) choose_left = 1'b1;
+        else if (right_head_valid) choose_right = 1'b1;
+      end
+      default: begin
+        if (left_head_valid) choose_left = 1'b1;
+        else if (right_head_valid) choose_right = 1'b1;
+        else if (above_head_valid) choose_above = 1'b1;
+      end
+    endcase
   end
+
+  assign grant_left  = load && choose_left;
+  assign grant_right = load && choose_right;
+  assign grant_above = load && choose_above;
 
   assign left_pop  = grant_left;
   assign right_pop = grant_right;
@@ -160,9 +168,10 @@ module top_drain_merge #(
   logic         out_clock;
   logic [111:0] selected;
 
+  // The register is clocked only on a grant, so the select may follow the choice alone.
   always_comb begin
-    if (grant_above) selected = above_head;
-    else if (grant_right) selected = {RIGHT_TILE, right_head};
+    if (choose_above) selected = above_head;
+    else if (choose_right) selected = {RIGHT_TILE, right_head};
     else selected = {LEFT_TILE, left_head};
   end
 

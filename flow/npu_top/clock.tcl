@@ -207,11 +207,61 @@ set tap_ys [lsort -real [dict keys $row_nets]]
 # the nearest row, since a hub 400 um from its tap ended 130 ps late.
 set row_reach [expr {0.6 * ([lindex $tile_ys end] - [lindex $tile_ys 0]) / ([llength $tile_ys] - 1)}]
 
+# A register that a band register feeds and that lies within band_reach above the band joins the band
+# as well. Row 0's broadcast registers sit 14 um above the band at the foot of the spine and take the
+# input stream's entries: hung on row 0's tap, their clock parted from the entries' at the spine's
+# centre and missed hold at FF by 10.5 ps (runs/npu_top_signoff_7a001f1.rst).
+set band_reach 30.0
+set band_registers {}
+foreach term $register_sinks {
+  if {[microns [lindex [$term getAvgXY] 2]] < $stack_bottom} {
+    dict set band_registers [[$term getInst] getName] 1
+  }
+}
+foreach term $gate_sinks {
+  foreach load [[[[$term getInst] findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [microns [lindex [$load getAvgXY] 2]] < $stack_bottom} {
+      dict set band_registers [[$load getInst] getName] 1
+    }
+  }
+}
+
+# Whether a band register drives the register's data through at most depth cells
+proc fed_by_band {inst depth} {
+  global band_registers
+  set pending [list [list $inst $depth]]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry cell left
+    foreach term [$cell getITerms] {
+      if {![$term isInputSignal] || [$term isClocked] || [$term getNet] eq "NULL"} continue
+      if {[[$term getNet] getSigType] in {POWER GROUND CLOCK}} continue
+      set driver [[$term getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      set name [$source getName]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      if {[dict exists $band_registers $name]} {
+        return 1
+      }
+      if {[[$source getMaster] isBlock] || [$source findITerm CLK] ne "NULL" || $left <= 1} continue
+      lappend pending [list $source [expr {$left - 1}]]
+    }
+  }
+  return 0
+}
+
 proc nearest_row {term} {
-  global tile_ys band_y stack_bottom row_reach
+  global tile_ys band_y stack_bottom row_reach band_reach
   lassign [$term getAvgXY] found x y
   set y [microns $y]
   if {$y < $stack_bottom} {
+    return $band_y
+  }
+  if {$y < $stack_bottom + $band_reach && [fed_by_band [$term getInst] 6]} {
+    incr ::band_fed
     return $band_y
   }
   if {[regexp {^gen_row\[([0-9]+)\]\.} [string map {\\ {}} [[$term getInst] getName]] -> row]
@@ -330,6 +380,7 @@ proc register_class {term} {
 }
 
 set row_items {}
+set band_fed 0
 foreach term $register_sinks {
   dict lappend row_items [nearest_row $term] [list $term {*}[lrange [$term getAvgXY] 1 2] free [register_class $term]]
 }
@@ -342,6 +393,8 @@ foreach term $gate_sinks {
     }
   }
 }
+
+puts "$band_fed registers fed by the band within $band_reach um above it hang on the band"
 
 set buffer_count 0
 set hubs {}
@@ -505,11 +558,15 @@ puts "$port_repeaters repeaters between the tck and reg_clk port buffers and the
 # FAR SINKS OF TCK AND REG_CLK
 # The tree builder can leave a leaf with a few sinks far across the block: a tck leaf in the spine drove
 # the TAP's registers and its negative-edge inverter in the south band, 383 um away, at 485 ps slew.
-# Sinks of a leaf that spans more than 100 um are cut into groups of at most 60 um. Every group but the
-# nearest gets a copy of the leaf's driver beside it, fed from the driver's input through one repeater
-# per repeat_distance.
+# Sinks of a leaf that spans more than far_span um are cut into groups of at most far_group um. Every
+# group but the nearest gets a copy of the leaf's driver beside it, fed from the driver's input through
+# one repeater per repeat_distance. On tck the bound is tighter: leaves of up to 100 um over the TAP's
+# data registers, which spread up the spine with the MBIST fail flags they capture, left 105 clock
+# pins over 60 ps of slew, up to 220.5 ps (runs/npu_top_signoff_7a001f1.rst).
 set far_copies 0
+set far_bounds {tck {40.0 30.0} reg_clk {100.0 60.0}}
 foreach root {tck reg_clk} {
+  lassign [dict get $far_bounds $root] far_span far_group
   set pending [list [$block findNet $root]]
   while {[llength $pending]} {
     set pending [lassign $pending net]
@@ -526,11 +583,11 @@ foreach root {tck reg_clk} {
       lappend sinks [list $term {*}[lrange [$term getAvgXY] 1 2]]
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength $sinks] < 2 || [span $sinks] <= 100.0} continue
+    if {$driver eq "NULL" || [llength $sinks] < 2 || [span $sinks] <= $far_span} continue
     if {![string match {[BI][UN][FV]*} [[[$driver getInst] getMaster] getName]]} continue
 
     lassign [$driver getAvgXY] found x0 y0
-    set ranked [lsort -real -index 0 [lmap group [regions $sinks 60.0] {
+    set ranked [lsort -real -index 0 [lmap group [regions $sinks $far_group] {
       lassign [centre $group] x y
       list [expr {abs($x - $x0) + abs($y - $y0)}] $group
     }]]
