@@ -105,6 +105,9 @@ foreach term [concat $tile_pins $register_sinks $gate_sinks] {
 # the two rows on either side, which drives both rows' tile leaves and row taps. Every row is then the
 # same distance from the pin, so the tile pins match at every corner without delay buffers. A buffer
 # at each row would cost a stage of about 45 ps for 115 um less wire (runs/npu_top_clock.rst).
+# The 230 um wire from the centre to each side buffer has a repeater halfway: on a copy of the
+# scan-stitched top it took the tile pins from 305.8 to 302.8 ps at SS and 220.0 to 212.3 ps at FF,
+# and the latest top register from 603.4 to 589.6 ps (runs/npu_top_clock.rst).
 set left_edge 0
 set right_edge Inf
 set stack_bottom Inf
@@ -148,7 +151,10 @@ foreach side {south north} {
     expr {($y < $centre_y) == ($side eq "south") ? $y : [continue]}
   }]
   set middle_y [expr {[tcl::mathop::+ {*}$side_ys] / [llength $side_ys]}]
-  set side_net [clock_buffer clkbuf_trunk_$side $trunk_master $spine_x $middle_y $centre_net]
+  set mid_net [clock_buffer clkbuf_trunk_${side}_mid $trunk_master $spine_x \
+    [expr {($centre_y + $middle_y) / 2.0}] $centre_net]
+  lappend trunk_nets $mid_net
+  set side_net [clock_buffer clkbuf_trunk_$side $trunk_master $spine_x $middle_y $mid_net]
   lappend trunk_nets $side_net
   dict set side_nets $side $side_net
   foreach y $side_ys {
@@ -253,15 +259,41 @@ proc fed_by_band {inst depth} {
   return 0
 }
 
+# The rule is applied until nothing more joins, since a register that joins the band feeds others in
+# turn: with one pass, a scan lockup latch fed by a control register that had joined stayed on row 0's
+# tap, clocked 67 ps after it, and missed hold at FF by 15.2 ps after the clock stage's repair.
+set candidates {}
+foreach term $register_sinks {
+  set y [microns [lindex [$term getAvgXY] 2]]
+  if {$y >= $stack_bottom && $y < $stack_bottom + $band_reach} {
+    lappend candidates [$term getInst]
+  }
+}
+foreach term $gate_sinks {
+  foreach load [[[[$term getInst] findITerm GCLK] getNet] getITerms] {
+    set y [microns [lindex [$load getAvgXY] 2]]
+    if {[$load isInputSignal] && $y >= $stack_bottom && $y < $stack_bottom + $band_reach} {
+      lappend candidates [$load getInst]
+    }
+  }
+}
+set band_fed 0
+while {1} {
+  set joined 0
+  foreach inst $candidates {
+    if {[dict exists $band_registers [$inst getName]] || ![fed_by_band $inst 6]} continue
+    dict set band_registers [$inst getName] 1
+    incr joined
+  }
+  if {!$joined} break
+  incr band_fed $joined
+}
+
 proc nearest_row {term} {
-  global tile_ys band_y stack_bottom row_reach band_reach
+  global tile_ys band_y band_registers row_reach
   lassign [$term getAvgXY] found x y
   set y [microns $y]
-  if {$y < $stack_bottom} {
-    return $band_y
-  }
-  if {$y < $stack_bottom + $band_reach && [fed_by_band [$term getInst] 6]} {
-    incr ::band_fed
+  if {[dict exists $band_registers [[$term getInst] getName]]} {
     return $band_y
   }
   if {[regexp {^gen_row\[([0-9]+)\]\.} [string map {\\ {}} [[$term getInst] getName]] -> row]
@@ -380,7 +412,6 @@ proc register_class {term} {
 }
 
 set row_items {}
-set band_fed 0
 foreach term $register_sinks {
   dict lappend row_items [nearest_row $term] [list $term {*}[lrange [$term getAvgXY] 1 2] free [register_class $term]]
 }
