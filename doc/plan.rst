@@ -536,3 +536,9 @@ Changes since the freeze:
   Verilator read the same text as before, and the synthesized tile netlist is byte-identical.
 - Synthesis keeps state machines in their RTL encoding (a flow setting, not an RTL change), so that
   sign-off's comparison with the RTL finds a partner for every register of the top.
+- Each row's drain merge selects its output from the row's own choice (its turn and its buffers'
+  heads), and the ready from the row below only enables the grant, the pops and the output
+  register's clock gate (fa081ff). In the top built at 7a001f1 that ready, which crosses the channel
+  between the rows, reached the 112-bit select in the same cycle and missed setup by 11.5 ps on 5
+  endpoints (``runs/npu_top_signoff_7a001f1.rst``). The output register is clocked only on a grant,
+  so what it captures is unchanged; the top's bench, coverage and mutant runs pass on the change.

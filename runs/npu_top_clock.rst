@@ -141,3 +141,26 @@ their capacity in the trial). The hold buffers rose by 700 to 1,500, which was n
 The clock stage estimates every clock wire on one layer (M5 for the 67d4670 build, M6 now), so part
 of the 62 ps at the tile pins is the estimate's own change. The routed and extracted figures below
 decide.
+
+Band fixpoint and trunk repeater (5a96e62)
+------------------------------------------
+
+Three clock stages on the scan-stitched top of the build at fa081ff (synthesis, floorplan, placement
+and scan stitching by make from an empty build folder, on the tile rebuilt at 9d273fe), SS and FF,
+placement parasitics, the stage's own lines and ``5_cts.rpt`` after its repair:
+
+=================================  ==============  ==================  =======  =======  =========
+Clock stage                        Tile pins (ps)  Top registers (ps)  Setup    Hold     Hold bufs
+=================================  ==============  ==================  =======  =======  =========
+fa081ff, band rule in one pass     305.7 to 305.9  519.3 to 603.4      +3.4     -15.2    1,523
+fa081ff with a trunk repeater      302.7 to 302.9  516.4 to 589.6      +3.7     -14.9    2,217
+5a96e62, fixpoint and repeater     302.7 to 302.9  513.9 to 588.8      +8.0     +7.8     2,498
+=================================  ==============  ==================  =======  =======  =========
+
+At FF the tile pins moved from 220.0 to 212.3 ps with the repeater. The one-pass rule hung 134
+registers on the band, among them ``u_registers.retired[0][16]_reg`` at 57.8 um, but not the scan
+lockup latch ``scan_lockup_1_0`` beside it at the west edge, which that register feeds: the latch
+stayed on row 0's tap behind five repeaters from the spine, 67 ps later at FF than its launch, and
+the repair left it at -15.2 ps. Applied until nothing more joins, the rule hangs 716 registers within
+30 um above the band on it, and the stage's hold is met. The middle row is the trial run by hand in
+a scratch folder on a copy of the same ``4_scan.odb``; the other two are ``make npu_top-cts``.
