@@ -42,7 +42,7 @@ Top, signed-off tile       detailed route   -38.2     -368      -11.1     0     
 Top, band and port fixes   clock tree       +8.3      0         +7.9      n/a         n/a        264,254     7a001f1
 Top, band and port fixes   global route     -4.8      -7        -0.2      0           n/a        265,067     7a001f1
 Top, band and port fixes   detailed route   -20.5     -102      -11.1     0           4          265,067     7a001f1
-Tile, from an empty folder  detailed route   +23.8     0         +6.7      0           0          16,975      9d273fe
+Tile, empty build folder   detailed route   +23.8     0         +6.7      0           0          16,975      9d273fe
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -71,5 +71,5 @@ scan-stitched top of the 67d4670 build (``runs/npu_top_clock.rst``).
 The signed-off-tile rows are ``make npu_top-final`` on the tile of 8a342a5 with the flow of 533d5c5
 (``runs/npu_top_signoff_00ae88e.rst``), and the band-and-port rows the same at 7a001f1
 (``runs/npu_top_signoff_7a001f1.rst``); their routed rows are the final stage's, extracted.
-The empty-folder tile row is ``make npu_tile-final`` at 9d273fe on a new machine; every stage figure
+The empty-build-folder tile row is ``make npu_tile-final`` at 9d273fe on a new machine; every stage figure
 repeats the 8a342a5 build, and the tile passed sign-off again (``runs/npu_tile_signoff_9d273fe.rst``).
