@@ -41,14 +41,14 @@ Drain captures
 
 The hold buffers of the trial clock stage (9,081) were traced to the pins they serve:
 
-===========================================  =======
-Endpoint of a hold chain                     Chains
-===========================================  =======
+============================================  =======
+Endpoint of a hold chain                      Chains
+============================================  =======
 D pin of a top register fed by a tile output  3,589
 Scan input of a top register                  2,844
 D pin fed by top logic                        1,108
 Input port buffer                             535
-===========================================  =======
+============================================  =======
 
 A tile's drain outputs change 274 ps after its clock pin at SS (155 ps at FF, from the tile's Liberty
 view), about when the top's registers are clocked, and 5% OCV on both 430 ps clock paths takes the
@@ -88,12 +88,12 @@ routed tile of the fbb99d4 build at 225.0 to 313.1 ps from its pin::
   FAIL clock_tree: root-to-flop insertion 637.6 ps, limit 595
   FAIL clock_tree: root-to-flop skew 102.3 ps, limit 100
 
-==========================  ===============  ===============  ===============  ==========
-Build, routed and extracted  Tile pins (ps)  Top registers    Root to flop     Skew (ps)
-==========================  ===============  ===============  ===============  ==========
-fbb99d4                      326.0 to 332.8  571.8 to 701.7   551.0 to 701.7   150.7
-67d4670                      310.2 to 324.5  538.3 to 620.9   535.2 to 637.6   102.3
-==========================  ===============  ===============  ===============  ==========
+===========================  ===============  ===============  ===============  ==========
+Build, routed and extracted  Tile pins (ps)   Top registers    Root to flop     Skew (ps)
+===========================  ===============  ===============  ===============  ==========
+fbb99d4                      326.0 to 332.8   571.8 to 701.7   551.0 to 701.7   150.7
+67d4670                      310.2 to 324.5   538.3 to 620.9   535.2 to 637.6   102.3
+===========================  ===============  ===============  ===============  ==========
 
 The top's registers now sit inside the tiles' window, so the chip's latest flop is a tile flop: the
 tile pin at 324.5 ps plus the tile's 313.1 ps. The trunk came out about 20 ps faster, not the 45 ps of

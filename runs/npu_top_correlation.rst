@@ -6,12 +6,12 @@ route had been -19.1 ps. The path runs from row 1's ``above_ready`` register to 
 register (``gen_row[1].u_merge.above_data[91]_reg``), through 230 um of wire between the rows and a
 128-way enable. Two of its nets carry most of the difference:
 
-====================================  ================  ================
-Net driver, path of the -94.5 ps miss  Global route       Extracted
-====================================  ================  ================
-``place16699/Y`` (BUFx3)               27.6 fF, 35.6 ps   42.2 fF, 87.1 ps
-``_48309_/Y`` (AO221x1)                25.0 fF, 36.1 ps   35.3 fF, 80.6 ps
-====================================  ================  ================
+=====================================  ================  ================
+Net driver, path of the -94.5 ps miss  Global route      Extracted
+=====================================  ================  ================
+``place16699/Y`` (BUFx3)               27.6 fF, 35.6 ps  42.2 fF, 87.1 ps
+``_48309_/Y`` (AO221x1)                25.0 fF, 36.1 ps  35.3 fF, 80.6 ps
+=====================================  ================  ================
 
 (wire capacitance and wire delay to the far pin, at SS)
 

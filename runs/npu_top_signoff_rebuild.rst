@@ -184,7 +184,7 @@ Tile utilization (placed)              51.7% of a 31,104 um2 core               
 Clock, root to flop through a tile     551.0 to 701.7 ps, skew 150.7 ps (FAIL)               595, 100
 Chains, tile                           8 chains of 803 or 804, scan wire 3.30%               5%, 6%
 Chains, top                            8 segments of 1,300, scan wire 3.76%, TAP off chains  5%, 6%
-Scan shift                             tile: 803/804 cycles; top: 7,724/7,732, all as described  n/a
+Scan shift                             tile: 803/804 cycles; top: 7,724/7,732, as described  n/a
 MBIST (``mbist_netlist.py``)           PASS, 2,593 core cycles, faulted macros flagged       20,000
 Flat timing                            FAIL in every mode (below)                            0
 =====================================  ====================================================  ======
