@@ -1,0 +1,62 @@
+Top rebuilt from an empty build folder at 5a96e62
+=================================================
+
+On a new machine with an empty build folder, after the tile of ``runs/npu_tile_signoff_9d273fe.rst``,
+``make NUM_THREADS=4 npu_top-scan`` at fa081ff built the top's synthesis, floorplan, placement and
+scan stitching, and ``make NUM_THREADS=4 npu_top-final`` at 5a96e62 went on from the clock stage. None
+of the first four stages' inputs differs between the two commits. The changes against the 7a001f1
+build answer its sign-off misses (``runs/npu_top_signoff_7a001f1.rst``):
+
+- RTL: the drain merge selects its output from the row's own choice, and the ready from the row below
+  only enables the grant, the pops and the output register's clock gate (``doc/plan.rst``, RTL freeze).
+- Clock: registers fed by a band register within 30 um above the band hang on the band, applied until
+  nothing more joins (716 registers); ``tck`` leaves spanning over 40 um are split into 30 um groups;
+  the trunk wire from the centre to each side buffer has a repeater halfway (``runs/npu_top_clock.rst``).
+
+Stages
+------
+
+==============  ==========  =========  ==========  ==================================================
+Stage           Setup (ps)  Hold (ps)  Cells       Other
+==============  ==========  =========  ==========  ==================================================
+Synthesis       +256.3      -14.5      41,505      netlist timing, no wires
+Placement       -144.9      -7.2       44,827      80% utilization, no timing repair at this stage
+Scan            -151.3      -5.5       45,573      8 segments of 1,300 flops, chains 7,724 to 7,732
+Clock tree      +8.0        +7.8       56,683      2,498 hold buffers; tile pins 302.7 to 302.9 ps,
+                                                   top registers 513.9 to 588.8 ps at SS
+Global route    stopped     n/a        n/a         ``[ERROR GRT-0228] Horizontal edge usage exceeds
+                                                   the maximum allowed. (434, 64) usage=65535
+                                                   limit=3300`` in the first iteration of
+                                                   ``repair_timing -setup``
+==============  ==========  =========  ==========  ==================================================
+
+Setup and hold are the stages' own reports (SS and FF, the flow's SDC, estimated parasitics). The
+placement and scan figures have no timing repair behind them; the clock stage's repair met them.
+
+Global route
+------------
+
+Global routing itself ended without overflow in 5 minutes (M3 at 30.6%, M5 at 29.5%, M6 at 1.0% and M7
+at 8.2% of their capacity), and ``repair_design`` inserted 3,338 buffers in 1,917 nets and resized 854
+cells. The setup repair that followed stopped in its first iteration on GRT-0228 with an edge usage of
+65,535, the largest 16-bit count, where the limit is 3,300: a usage that went below zero and wrapped,
+in the router's incremental update of the nets that a repair move changes. The 7a001f1 build ran the
+same stage script without it. Its cause in the router was not found. A trial that skips the repair's
+buffer-removal moves (the first move of its sequence, which deletes nets) was started on a copy of
+``5_cts.odb``; a second trial that repaired on placement parasitics was stopped, since without the
+clock stage's wire setting the clock nets took the platform's 51 ohm/um and the hold repair saw
+misses of -96.6 ps that do not exist.
+
+Before any repair, the global-route estimate's worst setup paths were (SS)::
+
+  -146.5 ps  u_core_reset.stage2_reg -> u_registers.retired[1][16]_reg/D
+             (the core reset's fan-out, four repeaters and an AND3, 1,113 ps of data path)
+  -142.8 ps  gen_row[3].u_merge.u_right_buffer.count[0]_reg -> gen_row[2].u_merge.above_data[95]_reg/D
+             (the buffer's head-valid into row 3's choice and its 112-bit select, whose output
+             registers span five 60 um clock regions: 122 and 138 ps on two wire repeaters)
+
+So the merge's ready is off its critical path, but its select still crosses the spread of its 112
+output registers in the same cycle. The 7a001f1 build's repair ended at -4.8 ps at global route; its
+estimate before repair was not recorded.
+
+Not reached on this build: detailed route, final views, extraction, sign-off and the own checks.
