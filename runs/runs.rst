@@ -43,6 +43,9 @@ Top, band and port fixes   clock tree       +8.3      0         +7.9      n/a   
 Top, band and port fixes   global route     -4.8      -7        -0.2      0           n/a        265,067     7a001f1
 Top, band and port fixes   detailed route   -20.5     -102      -11.1     0           4          265,067     7a001f1
 Tile, empty build folder   detailed route   +23.8     0         +6.7      0           0          16,975      9d273fe
+Top, merge select, band    placement        -144.9    -6,512    -7.2      n/a         n/a        262,889     fa081ff
+Top, merge select, band    clock tree       +8.0      0         +7.8      n/a         n/a        264,248     5a96e62
+Top, merge select, band    stopped, grt     n/a       n/a       n/a       0           n/a        n/a         5a96e62
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -73,3 +76,6 @@ The signed-off-tile rows are ``make npu_top-final`` on the tile of 8a342a5 with 
 (``runs/npu_top_signoff_7a001f1.rst``); their routed rows are the final stage's, extracted.
 The empty-build-folder tile row is ``make npu_tile-final`` at 9d273fe on a new machine; every stage figure
 repeats the 8a342a5 build, and the tile passed sign-off again (``runs/npu_tile_signoff_9d273fe.rst``).
+The merge-select rows are ``make npu_top-scan`` at fa081ff and ``make npu_top-final`` at 5a96e62 from
+an empty build folder, on the tile of 9d273fe; the setup repair at global route stopped on GRT-0228
+after global routing had ended without overflow (``runs/npu_top_build_5a96e62.rst``).
