@@ -2,9 +2,9 @@ Mutant survivors at the tile and the top
 ========================================
 
 The sign-off mutant check had left six survivors: 93 and 108 in the top's draw (the function run in
-``build/signoff/npu_top.fn``) and 5, 24, 96 and 99 in the tile's (``build/signoff/npu_tile``). We
-read each mutant in the netlist that the check simulates, ran it against directed stimulus, and
-wrote a test wherever a port can show the change within what the interface specification states.
+``build/signoff/npu_top.fn``) and 5, 24, 96 and 99 in the tile's (``build/signoff/npu_tile``). Each
+mutant was read in the netlist that the check simulates and run against directed stimulus, and a test
+was written wherever a port can show the change within what the interface specification states.
 Tile mutant 96 is now caught by a new bench of the tile alone. For the other five, no port shows a
 difference that the specification fixes, so they stay survivors with the reasons below. The RTL was
 not changed.
@@ -143,3 +143,15 @@ Not covered
   design's own bench (24 of 24 pass, ``tile_gatesim``), so the new bench was not run on a netlist.
 - The copies of the benches that print every output were kept outside the repository, so the
   trace comparisons above cannot be repeated from the checkout.
+
+After the merge-select change (fa081ff)
+---------------------------------------
+
+``signoff run signoff/npu_top.toml --only lock,design,bench,coverage,mutants`` on the RTL of fa081ff
+(``build/signoff/ci_npu_top``, the mutants in 494 s) passed: 100% of the 30 mutants over all modules
+and 95.0% (19 of 20) of the control draw, with lines at 99.8% and branches at 99.8%. The check set
+mutant 93 of the control draw aside by its own rule, without proof, and drew another in its place
+("each changes only a RAM's idle pins, unused reads or order of words, or scan mode"); its one
+survivor is 108, the same change as above (``rtl/tile_weight_buffer.sv:35``, tile 4's buffer 2
+``phase`` not reset), with the same answer. The same run in a clean clone at 5a96e62 (the CI dry run)
+gave the same figures.

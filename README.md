@@ -22,15 +22,24 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   the SRAMs on a clock branch of their own, strap pairs at macro-edge row ends, slew repaired to
   260 ps), gives SIGNOFF PASS in a full run: hold +9.7 ps, setup +23.8 ps, IR 0.28%, clock slew
   41.2 ps, DRC and LVS clean (`runs/npu_tile_signoff_8a342a5.rst`). Its clock is 251.9 to 286.1 ps
-  from its pin with 34.3 ps of skew.
-- The top was rebuilt by `make npu_top-final` at 7a001f1 on that tile, with the band's registers on
-  the band's own taps, a repeated wire from the `tck` port buffer to its root, the trunk's wide rule on
-  M6 and M7 only, `scan_in` timed in the back end, and a 45% slew margin at global route
+  from its pin with 34.3 ps of skew. On a new machine it was built again by make from an empty build
+  folder at 9d273fe, repeated every stage figure, and passed a full sign-off run with `--record`
+  again, with `runs/signoff.csv` unchanged (`runs/npu_tile_signoff_9d273fe.rst`).
+- The last routed top is the one built by `make npu_top-final` at 7a001f1 on that tile
   (`runs/npu_top_signoff_7a001f1.rst`). Its full sign-off run with `--record` passes DRC (672
-  windows) and LVS for the first time, with IR, levels and the function checks, and misses slack
-  (setup -11.5 ps on 5 endpoints, hold -10.5 ps at FF), slew on 9 pins, `tck` clock slew and routing
-  (2 judged M3 spacing faults at the VSS via stacks on the spine's centre line). Its figures are in
-  `runs/signoff.csv`. Chip clock skew is 80.1 ps and passes; insertion is 609.6 ps against 595.
+  windows), LVS, IR, levels and the function checks, and misses slack (setup -11.5 ps on 5 endpoints,
+  hold -10.5 ps at FF), slew on 9 pins, `tck` clock slew and routing (2 judged M3 spacing faults at
+  the VSS via stacks on the spine's centre line). Its figures are in `runs/signoff.csv`. Chip clock
+  skew is 80.1 ps and passes; insertion is 609.6 ps against 595.
+- The answers to those misses are committed but not yet routed: the drain merge's select no longer
+  waits for the ready from the row below (fa081ff, an RTL change; the top's bench, coverage and
+  mutants pass on it), registers fed by the band within 30 um above it hang on the band, `tck`
+  leaves are split beyond 40 um, and the trunk wire to each side buffer has a repeater halfway
+  (5a96e62). Built by make from an empty build folder, the top's clock stage ends at +8.0 ps setup
+  and +7.8 ps hold with its registers at 513.9 to 588.8 ps (tile pins 302.8 ps); the setup repair at
+  global route then stopped on the router's GRT-0228, an edge usage that wrapped past zero
+  (`runs/npu_top_build_5a96e62.rst`). The figures of the top in the table below are therefore still
+  those of the 7a001f1 build.
 - The ECO stage repairs on the extracted parasitics (on the fbb99d4 build it took setup from -94.5 to
   +11.5 ps and hold from -17.4 to +10.0 ps before its route), but its route is a second full route, so
   the final views still come from the route stage (`runs/npu_top_eco.rst`).
@@ -38,8 +47,8 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   from the final netlists (`doc/scan_chains.rst`, regenerated for the 7a001f1 build), which the scan
   shift and MBIST netlist runs read. `make handoff-package` and `make check-views` package and read
   back every view (14 of 14 on the 7a001f1 build, `runs/handoff.rst`).
-- Mutants: tile 93.3% and 95.0% (control), top 100% and 90.0%; the survivors are explained in
-  `runs/mutant_survivors.rst`.
+- Mutants: tile 93.3% and 95.0% (control), top 100% and 95.0% on the RTL of fa081ff (90.0% before
+  it); the survivors are explained in `runs/mutant_survivors.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -48,8 +57,8 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
 | Activation latency from request | at most 5 cycles | 5 cycles (C0 to C4) | tile RTL, `doc/plan.rst` |
 | Bench runs on the RTL | all pass | every bench item passes, 15 at the tile and 17 at the top | tile sign-off, 8a342a5; top sign-off, 7a001f1 |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | tile sign-off, 8a342a5; top sign-off, 7a001f1 |
-| Coverage, lines and branches | at least 90% | tile 99.4%, 99.3%; top 99.8%, 99.8% | tile sign-off, 358e1fd; top sign-off, fbb99d4 |
-| Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 95.0% with the tile bench of its own (90.0% by the design bench alone); top 100%, 90.0% | tile mutants run of 0284af2 (`runs/mutant_survivors.rst`); top sign-off, fbb99d4 |
+| Coverage, lines and branches | at least 90% | tile 99.4%, 99.3%; top 99.8%, 99.8% | tile sign-off, 9d273fe; top function run on the RTL of fa081ff |
+| Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 95.0% with the tile bench of its own (90.0% by the design bench alone); top 100%, 95.0% | tile mutants run of 0284af2 (`runs/mutant_survivors.rst`); top function run on the RTL of fa081ff |
 | Tile cells | estimate 25,000, ceiling 50,000 | 27,290 synthesized, 37,147 routed | tile sign-off, 8a342a5 |
 | Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,328 synthesized, 61,969 routed, over the ceiling after about 3,900 hold and 3,500 slew buffers and repair (open) | final stage, 7a001f1 |
 | Tile outline and utilization | 1:1.5 at 52% | 145.8 x 218.7 um, 51.7% placed, 55% routed | `scripts/check_utilization.py`, final stage, 8a342a5 |
