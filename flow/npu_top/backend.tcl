@@ -39,3 +39,23 @@ set cap_margin 20
 # the estimate in sum and up to twice it on single nets, so the
 # global-route estimate's resistance is scaled by 1.25.
 set wire_resistance_scale 1.25
+
+# REPAIR ON GLOBAL ROUTES
+# The setup repair on global-route parasitics stopped in its first pass on GRT-0228, an edge usage
+# that had wrapped below zero in the router's incremental update of the nets a move changes
+# (runs/npu_top_build_5a96e62.rst). Without its buffer-removal moves the same repair ran through, so
+# they are left out whenever the parasitics come from the global routes.
+if {[info commands stock_repair_timing] eq ""} {
+  rename estimate_parasitics stock_estimate_parasitics
+  rename repair_timing stock_repair_timing
+}
+proc estimate_parasitics {args} {
+  set ::route_parasitics [expr {"-global_routing" in $args}]
+  stock_estimate_parasitics {*}$args
+}
+proc repair_timing {args} {
+  if {[info exists ::route_parasitics] && $::route_parasitics} {
+    lappend args -skip_buffer_removal
+  }
+  stock_repair_timing {*}$args
+}
