@@ -41,11 +41,28 @@ at 8.2% of their capacity), and ``repair_design`` inserted 3,338 buffers in 1,91
 cells. The setup repair that followed stopped in its first iteration on GRT-0228 with an edge usage of
 65,535, the largest 16-bit count, where the limit is 3,300: a usage that went below zero and wrapped,
 in the router's incremental update of the nets that a repair move changes. The 7a001f1 build ran the
-same stage script without it. Its cause in the router was not found. A trial that skips the repair's
-buffer-removal moves (the first move of its sequence, which deletes nets) was started on a copy of
-``5_cts.odb``; a second trial that repaired on placement parasitics was stopped, since without the
-clock stage's wire setting the clock nets took the platform's 51 ohm/um and the hold repair saw
-misses of -96.6 ps that do not exist.
+same stage script without it. Its cause in the router was not found. Three trials ran the stage's script, with changes, on copies of ``5_cts.odb`` in
+scratch folders:
+
+- Buffer removal left out of both repairs (``repair_timing ... -skip_buffer_removal``): the setup
+  repair ran through 1,381 passes, from -155.3 to -4.1 ps on its estimate (217 buffers, 466 resized
+  cells, 4 clones, 129 pin swaps), and the hold repair inserted 1,285 buffers. After the incremental
+  route of the changed nets the stage's report read setup -32.8 ps (TNS -484.6 ps) and hold +2.4
+  ps, with 61,527 cells, no overflow and 2,933 s of repair.
+- Repair on placement parasitics: stopped after its hold repair, since without the clock stage's
+  wire setting the clock nets took the platform's 51 ohm/um, and the repair saw hold misses of
+  -96.6 ps that do not exist (3,946 buffers).
+- Buffering, cloning and buffer removal all left out of the setup repair: stopped once the first
+  trial had run through.
+
+The first trial's form is committed in 7e4f61a (``flow/npu_top/backend.tcl`` adds the flag while
+the parasitics come from global routes). Its worst paths after the incremental route are no longer
+the merge's but the requantizer's shift into the output FIFO, whose entries the estimate's route
+made slower than the repair had seen::
+
+  -32.8 ps  u_requant.shift_2[0]_reg -> u_output.entries[324]_reg/D
+  -32.5 ps  u_requant.shift_2[0]_reg -> u_output.entries[226]_reg/D
+  -16.0 ps  scan_in[7] -> gen_row[2].u_broadcast.last_reg/SI
 
 Before any repair, the global-route estimate's worst setup paths were (SS)::
 
