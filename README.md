@@ -79,12 +79,12 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
 | MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 7a001f1 |
 
 Figures are from the runs and commits named. SRAM timing and power rest on the typical-only fakeram
-views, so every figure that crosses a macro is an estimate. The tile was built by
-`make npu_tile-final` at 8a342a5 (its synthesis kept from the earlier build by content stamps), and
-the top by `make npu_top-final` at 7a001f1 on that tile, from its scan stage on, since its synthesis,
-floorplan and placement inputs had not changed. No tile file changed between the two commits, and the
-commits after 7a001f1 change records, the pending list and this file. Neither level was built from an
-empty folder in one run.
+views, so every figure that crosses a macro is an estimate. The tile's figures repeat exactly between
+its build at 8a342a5 and its build from an empty build folder at 9d273fe on a new machine, and no file
+that the tile's stages read has changed since 8a342a5. The top's routed figures are from
+`make npu_top-final` at 7a001f1 on the tile of 8a342a5, from its scan stage on, since its synthesis,
+floorplan and placement inputs had not changed then. The top has not yet been built from an empty
+folder to its final views in one run: the empty-folder build of 5a96e62 stopped at global route.
 
 ### Open
 
