@@ -76,4 +76,20 @@ So the merge's ready is off its critical path, but its select still crosses the 
 output registers in the same cycle. The 7a001f1 build's repair ended at -4.8 ps at global route; its
 estimate before repair was not recorded.
 
-Not reached on this build: detailed route, final views, extraction, sign-off and the own checks.
+Detailed route of the trial
+---------------------------
+
+``flow/lib/route.tcl`` ran on the first trial's ``6_grt.odb`` at 8 threads, with nothing else
+running. Its markers went 14,342, 2,435, 1,442, 72, 26, 24 and 24 through iterations 0 to 6 (about
+65 minutes, at 31 to 34 GB). In the seventh, the first stubborn-tiles iteration, the memory rose from
+32 GB to 44.6 GB by 80% of its tiles, and the kernel killed the router at 49 GB of resident memory::
+
+  Out of memory: Killed process 22419 (openroad.bin) total-vm:49958476kB, anon-rss:49006552kB
+
+The 7a001f1 build's route ended its nine iterations at about 34 GB with 4 markers. The markers had
+stood at 24 since the fifth iteration, so the stubborn iterations would have gained little here. For
+the next route, the route stops after the guides iterations when the markers stand still, or runs
+its stubborn iterations at fewer threads, so that it keeps a margin to the machine's 48 GB; neither
+was tried.
+
+Not reached on this build: final views, extraction, sign-off and the own checks.

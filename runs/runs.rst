@@ -46,6 +46,8 @@ Tile, empty build folder   detailed route   +23.8     0         +6.7      0     
 Top, merge select, band    placement        -144.9    -6,512    -7.2      n/a         n/a        262,889     fa081ff
 Top, merge select, band    clock tree       +8.0      0         +7.8      n/a         n/a        264,248     5a96e62
 Top, merge select, band    stopped, grt     n/a       n/a       n/a       0           n/a        n/a         5a96e62
+Top, no buffer removal     global route     -32.8     -485      +2.4      0           n/a        264,975     5a96e62
+Top, no buffer removal     stopped, it. 7   n/a       n/a       n/a       0           24         n/a         5a96e62
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -79,3 +81,6 @@ repeats the 8a342a5 build, and the tile passed sign-off again (``runs/npu_tile_s
 The merge-select rows are ``make npu_top-scan`` at fa081ff and ``make npu_top-final`` at 5a96e62 from
 an empty build folder, on the tile of 9d273fe; the setup repair at global route stopped on GRT-0228
 after global routing had ended without overflow (``runs/npu_top_build_5a96e62.rst``).
+The no-buffer-removal rows are the global-route stage of 5a96e62 with ``-skip_buffer_removal`` on
+its repairs, run by hand on a copy of that build's clock-stage database, and its detailed route, which
+the kernel killed for memory in its seventh iteration with 24 markers left.
