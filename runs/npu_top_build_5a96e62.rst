@@ -81,7 +81,7 @@ Detailed route of the trial
 
 ``flow/lib/route.tcl`` ran on the first trial's ``6_grt.odb`` at 8 threads, with nothing else
 running. Its markers went 14,342, 2,435, 1,442, 72, 26, 24 and 24 through iterations 0 to 6 (about
-65 minutes, at 31 to 34 GB). In the seventh, the first stubborn-tiles iteration, the memory rose from
+65 minutes, at 31 to 34 GB). In iteration 7, the first of the stubborn tiles, the memory rose from
 32 GB to 44.6 GB by 80% of its tiles, and the kernel killed the router at 49 GB of resident memory::
 
   Out of memory: Killed process 22419 (openroad.bin) total-vm:49958476kB, anon-rss:49006552kB

@@ -83,4 +83,4 @@ an empty build folder, on the tile of 9d273fe; the setup repair at global route 
 after global routing had ended without overflow (``runs/npu_top_build_5a96e62.rst``).
 The no-buffer-removal rows are the global-route stage of 5a96e62 with ``-skip_buffer_removal`` on
 its repairs, run by hand on a copy of that build's clock-stage database, and its detailed route, which
-the kernel killed for memory in its seventh iteration with 24 markers left.
+the kernel killed for memory in iteration 7 with 24 markers left.

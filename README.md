@@ -36,8 +36,12 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   mutants pass on it), registers fed by the band within 30 um above it hang on the band, `tck`
   leaves are split beyond 40 um, and the trunk wire to each side buffer has a repeater halfway
   (5a96e62). Built by make from an empty build folder, the top's clock stage ends at +8.0 ps setup
-  and +7.8 ps hold with its registers at 513.9 to 588.8 ps (tile pins 302.8 ps); the setup repair at
-  global route then stopped on the router's GRT-0228, an edge usage that wrapped past zero
+  and +7.8 ps hold with its registers at 513.9 to 588.8 ps (tile pins 302.8 ps). The setup repair at
+  global route then stopped on the router's GRT-0228, an edge usage that wrapped past zero. Without
+  the repair's buffer-removal moves the stage ran through on a copy (setup -32.8 ps on the
+  requantizer's shift into the output FIFO, hold +2.4 ps, no overflow), and that change is in the
+  flow (7e4f61a). The copy's detailed route was killed for memory at 49 GB in its first
+  stubborn-tiles iteration, with 24 markers that had stood still for two iterations
   (`runs/npu_top_build_5a96e62.rst`). The figures of the top in the table below are therefore still
   those of the 7a001f1 build.
 - The ECO stage repairs on the extracted parasitics (on the fbb99d4 build it took setup from -94.5 to
@@ -88,24 +92,32 @@ folder to its final views in one run: the empty-folder build of 5a96e62 stopped 
 
 ### Open
 
-The top items come from the top built at 7a001f1 (`runs/npu_top_signoff_7a001f1.rst`).
+The top's sign-off items come from the top built at 7a001f1 (`runs/npu_top_signoff_7a001f1.rst`),
+the last one routed and judged. The changes that answer them have not been routed yet.
 
-- Top setup -11.5 ps at SS on 5 endpoints: row 1's buffer-space register reaches row 2's grant, its
-  112-bit output mux and its clock gate across the channel between the rows in one cycle. The merge
-  needs that ready registered inside row 2, or the repair on extracted parasitics.
-- Top hold -10.5 ps at FF on 55 endpoints: row 0's broadcast registers at the foot of row 0, 14 um
-  above the band, still hang on row 0's tap while the band entries that feed them hang on the band's
-  trunk; the band rule must take every register that a band register feeds.
+- Top setup -11.5 ps at SS on 5 endpoints: row 1's buffer-space register reached row 2's grant, its
+  112-bit output mux and its clock gate across the channel between the rows in one cycle. The ready
+  now only gates the grant (fa081ff). At the next build's global route the merge's select still
+  crosses the spread of its 112 output registers, and the worst path there is the requantizer's
+  shift into the output FIFO (-32.8 ps on the estimate).
+- Top hold -10.5 ps at FF on 55 endpoints: row 0's broadcast registers at the foot of row 0 hung on
+  row 0's tap while the band entries that feed them hung on the band. Registers fed by the band now
+  follow it (5a96e62); the next build's clock stage meets hold at +7.8 ps.
 - Top slew on 9 pins (worst 0.42 ns) and `tck` clock slew (220.5 ps on 105 pins, the tree builder's
-  leaves over the TAP's data registers up the spine).
-- Routing: 2 M3 spacing faults judged, of 4 router markers, all at the VSS via stacks of the M7 strap on the spine's centre line,
-  whose 0.5 um M3 landing bars cross the vertical M3 tracks every 0.54 um.
-- Chip clock insertion 609.6 ps against 595 (skew 80.1 ps passes); the tile's own flops reach 601.5 ps,
-  so the trunk must be about 20 ps faster.
-- Flat timing: setup -20.5 ps and hold -11.1 ps (the paths above); shift now passes.
+  leaves over the TAP's data registers up the spine); `tck` leaves are now split beyond 40 um.
+- Routing: 2 M3 spacing faults judged, of 4 router markers, all at the VSS via stacks of the M7 strap
+  on the spine's centre line, whose 0.5 um M3 landing bars cross the vertical M3 tracks every
+  0.54 um.
+- Chip clock insertion 609.6 ps against 595 (skew 80.1 ps passes). The trunk repeater brings the
+  next build's clock stage to 589.0 ps, but routing added 18 to 24 ps in the last two builds.
+- Flat timing: setup -20.5 ps and hold -11.1 ps (the paths above); shift passes.
 - Top cells: 61,969 routed against a ceiling of 30,000.
+- The top's global route needs the repair without buffer removal (GRT-0228), and its detailed route
+  needs a margin to the machine's memory: the last one was killed at 49 GB.
 - The ECO stage is a second full route, so it is not in the chain to the final views, and a repair
-  after routing has not been run on this build.
+  after routing has not been run on the top.
+- Release 1.0 is not named: no commit has had `make signoff` run from an empty build folder to the
+  end at both levels.
 
 ## Tools
 
