@@ -92,4 +92,14 @@ the next route, the route stops after the guides iterations when the markers sta
 its stubborn iterations at fewer threads, so that it keeps a margin to the machine's 48 GB; neither
 was tried.
 
+Make with the flow of 7e4f61a
+-----------------------------
+
+``make NUM_THREADS=4 npu_top-grt`` at ff7cfee (the flow of 7e4f61a) ran the clock stage again, with
+the same figures as above (+8.0 ps, +7.8 ps, 56,683 cells), and its global route's setup repair ran
+through without GRT-0228: ``repair_design`` inserted 3,355 buffers in 1,926 nets, and the setup
+repair ended at -4.1 ps on its estimate (220 buffers, 461 resized cells, 4 clones, 127 pin swaps),
+close to but not the same as the trial's 3,338 buffers and 466 resized cells. The stage's hold
+repair was still running when this record was written.
+
 Not reached on this build: final views, extraction, sign-off and the own checks.
