@@ -99,7 +99,16 @@ Make with the flow of 7e4f61a
 the same figures as above (+8.0 ps, +7.8 ps, 56,683 cells), and its global route's setup repair ran
 through without GRT-0228: ``repair_design`` inserted 3,355 buffers in 1,926 nets, and the setup
 repair ended at -4.1 ps on its estimate (220 buffers, 461 resized cells, 4 clones, 127 pin swaps),
-close to but not the same as the trial's 3,338 buffers and 466 resized cells. The stage's hold
-repair was still running when this record was written.
+close to but not the same as the trial's 3,338 buffers and 466 resized cells. The hold repair
+inserted 1,270 buffers, and after the incremental route of the changed nets the stage's report read
+setup -59.8 ps (TNS -1,114.9 ps), hold +0.7 ps, 61,532 cells, 3,159 s of repair. Its worst paths are
+row 3's merge select again, from the left buffer's count into the output registers::
+
+  -59.8 ps  gen_row[3].u_merge.u_left_buffer.count[0]_reg -> gen_row[2].u_merge.above_data[89]_reg/D
+  -52.3 ps  gen_row[3].u_merge.u_left_buffer.count[0]_reg -> gen_row[2].u_merge.above_data[103]_reg/D
+
+So the same flow gave -32.8 ps in the trial and -59.8 ps under make, on clock-stage databases with
+the same figures; the two runs are not repeatable against each other, and the merge's select
+fan-out across its 112 spread output registers is the path to fix first.
 
 Not reached on this build: final views, extraction, sign-off and the own checks.

@@ -48,6 +48,7 @@ Top, merge select, band    clock tree       +8.0      0         +7.8      n/a   
 Top, merge select, band    stopped, grt     n/a       n/a       n/a       0           n/a        n/a         5a96e62
 Top, no buffer removal     global route     -32.8     -485      +2.4      0           n/a        264,975     5a96e62
 Top, no buffer removal     stopped, it. 7   n/a       n/a       n/a       0           24         n/a         5a96e62
+Top, no buffer removal     global route     -59.8     -1,115    +0.7      0           n/a        n/a         ff7cfee
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -83,4 +84,5 @@ an empty build folder, on the tile of 9d273fe; the setup repair at global route 
 after global routing had ended without overflow (``runs/npu_top_build_5a96e62.rst``).
 The no-buffer-removal rows are the global-route stage of 5a96e62 with ``-skip_buffer_removal`` on
 its repairs, run by hand on a copy of that build's clock-stage database, and its detailed route, which
-the kernel killed for memory in iteration 7 with 24 markers left.
+the kernel killed for memory in iteration 7 with 24 markers left. The last row is
+``make npu_top-grt`` at ff7cfee, whose flow has that change (7e4f61a).
