@@ -9,6 +9,7 @@ $(1)_scan ?= flow/lib/scan_stitch.tcl
 $(1)_gds_in ?=
 $(1)_final_from ?= 7_route
 $(1)_cts_inputs ?=
+$(1)_eco_hook ?=
 $(1)_backend_env = $$($(1)_env) SDC="$$($(1)_flow_sdc)" CLOCK=$$($(1)_clock) BACKEND=$$($(1)_backend)
 
 build/$(1)/4_scan.inputs: build/$(1)/3_place.odb FORCE
@@ -52,18 +53,20 @@ build/$(1)/7_route.odb: build/$(1)/7_route.inputs
 
 # ECO on the extracted routed block: slew, setup and hold repaired on the extracted parasitics, then a
 # second detailed route, since the router reads no wires from the database, and fill. Extraction runs
-# in a session of its own, since it drops the router's patches from the database. The final views
-# come from the route stage until the ECO has been seen to gain more than its second route costs.
+# in a session of its own, since it drops the router's patches from the database. A block whose
+# $(1)_final_from is 8_eco takes its final views from the ECO (the top); the others from the route.
+# $(1)_eco_hook names a script whose eco_clock adjusts the clock tree before the repair.
 build/$(1)/7_route.spef: build/$(1)/7_route.odb flow/lib/extract.tcl
 	$$($(1)_backend_env) $(OPENROAD_RUN) flow/lib/extract.tcl > build/$(1)/logs/7_extract.log 2>&1 \
 	  || (tail -20 build/$(1)/logs/7_extract.log | cut -c1-400; exit 1)
 
 build/$(1)/8_eco.inputs: build/$(1)/7_route.odb build/$(1)/7_route.spef FORCE
 	@$(STAMP) $$@ "$(TOOLS)" "$(FLOW_HOME)" -- build/$(1)/7_route.odb build/$(1)/7_route.spef build/$(1)/7_route.drc.rpt \
-	  $$($(1)_flow_sdc) $$($(1)_sdc) $$($(1)_common) $$($(1)_backend) flow/lib/eco.tcl flow/lib/eco_route.tcl
+	  $$($(1)_flow_sdc) $$($(1)_sdc) $$($(1)_common) $$($(1)_backend) flow/lib/eco.tcl flow/lib/eco_route.tcl \
+	  $$($(1)_eco_hook)
 
 build/$(1)/8_eco.odb: build/$(1)/8_eco.inputs
-	$$($(1)_backend_env) $(OPENROAD_RUN) flow/lib/eco.tcl > build/$(1)/logs/8_eco.log 2>&1 \
+	$$($(1)_backend_env) ECO_HOOK=$$($(1)_eco_hook) $(OPENROAD_RUN) flow/lib/eco.tcl > build/$(1)/logs/8_eco.log 2>&1 \
 	  || (tail -20 build/$(1)/logs/8_eco.log | cut -c1-400; exit 1)
 	$$($(1)_backend_env) $(OPENROAD_RUN) flow/lib/eco_route.tcl > build/$(1)/logs/8_eco_route.log 2>&1 \
 	  || (tail -20 build/$(1)/logs/8_eco_route.log | cut -c1-400; exit 1)

@@ -39,6 +39,17 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# CLOCK
+# A block may adjust its clock tree on the extracted parasitics ahead of the repair (eco_clock in the
+# script named by ECO_HOOK), which then repairs on the adjusted tree. It runs inside the incremental
+# global route, so that the nets of a buffer it moves are routed again. It returns lines for the
+# report.
+set clock_lines {}
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+  source $::env(ECO_HOOK)
+  set clock_lines [eco_clock]
+}
+
 # REPAIR
 # On the extracted parasitics, so the long nets whose routes came out slower than their estimate are
 # seen as they are. Only the nets that the repair changes are estimated again.
@@ -119,6 +130,9 @@ puts $handle "eco_cells $added"
 puts $handle "eco_changed [dict size $changed]"
 puts $handle "eco_marker_nets $marker_nets"
 puts $handle "eco_nets [dict size $touched]"
+foreach line $clock_lines {
+  puts $handle $line
+}
 close $handle
 write_db $build_dir/8_eco.repaired.odb.tmp
 file rename -force $build_dir/8_eco.repaired.odb.tmp $build_dir/8_eco.repaired.odb

@@ -50,6 +50,8 @@ build/npu_top/1_synth.inputs: $(tile_views)
 npu_top_scan := flow/npu_top/scan_stitch.tcl
 npu_top_cts_inputs := build/npu_tile/final/npu_tile.clock
 npu_top_gds_in := build/npu_tile/final/npu_tile.gds
+npu_top_eco_hook := flow/npu_top/eco_clock.tcl
+npu_top_final_from := 8_eco
 $(eval $(call block_backend,npu_top))
 
 # FLOORPLAN CHECK
