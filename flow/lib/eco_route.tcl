@@ -4,6 +4,26 @@ source $::env(BACKEND)
 read_db $build_dir/8_eco.repaired.odb
 set sdc_files $::env(SDC)
 
+# WIRES
+# The router routes every net again from the guides. With the route stage's wires kept on the nets
+# that the repair left alone, the top's second route made 28,905 markers in its first iteration and
+# stopped in its third on DRT-1231, a pin without an access point on a scan net that nothing had
+# touched (runs/npu_top_eco_trunk.rst). Every signal wire is destroyed first; the guides stay.
+set destroyed 0
+set unguided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts "$destroyed signal wires destroyed ahead of the route, $unguided nets with pins and no guide"
+
 # DETAILED ROUTE
 # The router keeps none of the wires in the database: with the wires of 20 nets of the routed tile
 # destroyed, its first iteration routed the whole tile again in 20 minutes and made 398 markers. So this
