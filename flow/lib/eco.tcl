@@ -59,12 +59,16 @@ repair_timing -hold -hold_margin $hold_margin
 report_block_timing $build_dir/8_eco.repaired.rpt {ss ff}
 
 # LEGALIZATION
-# Only new and moved cells may move, so every other cell is locked around detailed placement.
+# Only new, moved and resized cells may move, so every other cell is locked around detailed
+# placement. A resized cell left locked in place overlapped its neighbours: the top's first ECO ended
+# with 55 overlaps in its fill's placement check, each a register beside an inverter that the repair
+# had sized up.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
   if {[dict get $places $name] ne [$inst getLocation]} continue
+  if {[dict get $masters $name] ne [$inst getMaster]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
