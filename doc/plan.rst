@@ -451,7 +451,16 @@ difference.
   100 um is then cut into groups of at most 60 um, each with a copy of its driver fed through a
   repeater every 60 um. One ``tck`` leaf had driven the TAP's registers in the south band from the
   spine, 383 um away, at 485 ps of slew.
-- Clock buffers are LVT at both levels, named in the flow.
+- The ECO stage, on the routed top and its extracted parasitics, gives both trunk side buffers the
+  SLVT BUFx24, and the mid buffer of a side whose tile leaves are still more than 4 ps later on
+  average. On the ea94720 route, in the flow's derated timing, that took the southern leaves from
+  317 to 309 ps and the northern ones from 326 to 330 ps to 309 to 313 ps; without derates the
+  northern swaps alone took those leaves from 310 to 314 ps to 295 to 298 ps and the latest top
+  register from 599.3 to 583.5 ps (``runs/npu_top_eco_trunk.rst``). It also moves each ``tck`` or ``reg_clk`` leaf buffer that stands
+  more than 20 um from its registers' centre to that centre: one ``tck`` leaf had stood 52 um from
+  the TAP's data registers, with 80 ps of clock slew at TT.
+- Clock buffers are LVT at both levels, named in the flow, apart from the trunk buffers that the
+  top's ECO stage swaps to SLVT.
 - In the tile the tree is built with leaves of at most 40 um, eight clock gates to a leaf, and each
   gated subtree padded to the latest subtree's mean. The SRAM clock pins have a branch of their own
   (a buffer at each pin, a group buffer for the pins within 60 um, a trunk fed beside the clock pin),
