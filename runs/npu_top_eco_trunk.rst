@@ -110,3 +110,53 @@ bf65d6b     Wires of untouched nets kept from the route stage. 28,905 markers af
 One marker group comes back in every route of this floorplan: ``gen_row[3].u_broadcast.data[106]``
 runs on M4 to M6 at x = 152.8 um, inside the edge of tile 2's outline, and shorts to the tile's
 obstruction there (613.8 um in the route stage; 798.6 um at tile 3 in the second ECO route).
+
+The third run (``make npu_top-eco`` at 38f7d62, then ``make npu_top-final`` with the final views
+taken from ``8_eco``) routed in 4,540 s at a peak of 34.8 GB and ended the eighth iteration with 117
+markers (64 shorts, 27 end-of-line keep-out, 16 spacing, 5 end-of-line spacing, 3 cut spacing, 2
+cut shorts). 104 of them lie within 20 um of the die's south edge between x = 160 and 190 um, around
+the stream input's registers beside their ports, where most are shorts to VDD and VSS on M2 to M4;
+the route stage had none there. Of the other 13, 7 are the ``data[106]`` shorts at tiles 2 and 3 and
+6 are M3 spacing faults at the spine's VSS stacks.
+
+Results
+-------
+
+==============================  ====================  =======================================
+Figure                          Route stage, ea94720  ECO, 38f7d62
+==============================  ====================  =======================================
+Cells                           61,933                63,640
+Router markers                  7                     117
+Setup, flow's final report      +7.7 ps               -74.4 ps (-108.1 ps total)
+Hold, flow's final report       -11.1 ps              -5.2 ps (-10.2 ps total)
+Tile clock pins, SS             302.2 to 315.2 ps     294.3 to 301.0 ps
+Top registers, SS               520.8 to 599.3 ps     510.0 to 585.8 ps
+Chip insertion (limit 595)      601.3 ps              587.1 ps
+Chip skew (limit 100)           80.5 ps               77.1 ps
+SLVT share, top and chip        6.6%, 8.4%            6.5%, 8.4%
+==============================  ====================  =======================================
+
+Clock figures are from ``scripts/check_clock_tree.tcl`` (``make check-clock-top``) and the shares
+from ``scripts/check_vt_share.py`` on each final database. The final report's worst setup path is the
+row reset (``gen_row[2].u_broadcast.reset_n_reg`` to ``gen_row[1].u_status.above_retire[24]_reg``):
+read without derates on the ECO's extracted parasitics it has +17.0 ps, and its data path holds
+buffers that the ECO's slew repair added with a slow edge, such as ``wire34381`` (a BUFx2 driving
+24.0 fF at 159.6 ps slew). The next worst is the MBIST fail flag into the TAP (-29.5 ps against the
+1 ns crossing bound).
+
+The ECO met the insertion limit with margin and took the tile pins within 6.7 ps of each other, but
+its second full route and its repair cost more than they gained: 110 more markers, and a setup miss
+on the reset path that the route stage did not have. From the commit after 38f7d62 the final views
+come from the route stage again and the ECO stage is run by hand (``make npu_top-eco``).
+
+Open in the ECO stage:
+
+- The repair at a 10 ps hold margin added 1,032 hold buffers, where the route stage's final report
+  had about 30 endpoints below zero; many sit at the stream input beside its ports, where the second
+  route left 104 markers. A smaller margin for the ECO alone, or a place for those buffers, is not
+  yet tried.
+- The slew repair's wire buffers (BUFx2) on long nets: their edges were not checked against the
+  extraction before the route.
+- The router does not keep the route stage's wires, so every ECO costs a full route.
+- The ``data[106]`` short at the tile edge: its guide drops from M7 to M6 in the global-route cell
+  that straddles the edge of tiles 2 and 3, inside their M4 to M6 obstruction.

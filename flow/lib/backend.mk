@@ -54,7 +54,7 @@ build/$(1)/7_route.odb: build/$(1)/7_route.inputs
 # ECO on the extracted routed block: slew, setup and hold repaired on the extracted parasitics, then a
 # second detailed route, since the router reads no wires from the database, and fill. Extraction runs
 # in a session of its own, since it drops the router's patches from the database. A block whose
-# $(1)_final_from is 8_eco takes its final views from the ECO (the top); the others from the route.
+# $(1)_final_from is 8_eco takes its final views from the ECO; the default is the route stage.
 # $(1)_eco_hook names a script whose eco_clock adjusts the clock tree before the repair.
 build/$(1)/7_route.spef: build/$(1)/7_route.odb flow/lib/extract.tcl
 	$$($(1)_backend_env) $(OPENROAD_RUN) flow/lib/extract.tcl > build/$(1)/logs/7_extract.log 2>&1 \
