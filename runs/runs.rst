@@ -55,6 +55,7 @@ Top, registered merge      detailed route   -100.2    -163      -26.0     0     
 Top, no mirroring          clock tree       +7.2      0         +7.7      n/a         n/a        264,254     ea94720
 Top, no mirroring          global route     -13.6     -21       +6.2      0           n/a        264,965     ea94720
 Top, no mirroring          detailed route   +7.7      0         -11.1     0           7          264,965     ea94720
+Top, ECO with trunk swap   ECO route        -74.4     -108      -5.2      n/a         117        265,095     38f7d62
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -95,3 +96,6 @@ the kernel killed for memory in iteration 7 with 24 markers left. The last row i
 The registered-merge rows are ``make npu_top-final`` at 3df9b2d from its synthesis
 (``runs/npu_top_build_19a634a.rst``), and the no-mirroring rows the same from its clock stage at
 ea94720 (``runs/npu_top_build_ea94720.rst``); their routed rows are the final stage's, extracted.
+The ECO row is ``make npu_top-eco`` and ``make npu_top-final`` at 38f7d62 on the no-mirroring route,
+with the final stage's extracted figures and the design area of the ECO's report; its two earlier runs
+stopped on DRT-1231 and on a placement check (``runs/npu_top_eco_trunk.rst``).

@@ -54,9 +54,13 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   +7.9 ps and -2.0 ps. The table below gives these figures for the rows that those runs judge.
 - The repair at global route still needs `-skip_buffer_removal`: with the clock nets' non-default
   rules taken off, the repair with buffer removal stopped on GRT-0228 again at its first move.
-- The ECO stage repairs on the extracted parasitics (on the fbb99d4 build it took setup from -94.5 to
-  +11.5 ps and hold from -17.4 to +10.0 ps before its route), but its route is a second full route, so
-  the final views still come from the route stage (`runs/npu_top_eco.rst`).
+- The ECO stage (`make npu_top-eco`, by hand) repairs on the extracted parasitics after a clock step
+  of the top's own (`flow/npu_top/eco_clock.tcl`): both trunk side buffers and the later side's mid
+  buffer become SLVT BUFx24, and `tck`/`reg_clk` leaf buffers over 20 um from their registers move
+  to them. On the ea94720 route at 38f7d62 it met the chip's clock insertion (587.1 ps, skew
+  77.1 ps, tile pins 294.3 to 301.0 ps), but its second full route left 117 router markers, 104 of
+  them at the stream input beside the south-edge ports, and its final report reads setup -74.4 ps on
+  the row reset path. So the final views still come from the route stage (`runs/npu_top_eco_trunk.rst`).
 - Test and hand-off: the test protocol (`doc/test_protocol.rst`) and a chain description generated
   from the final netlists (`doc/scan_chains.rst`, regenerated for the 7a001f1 build), which the scan
   shift and MBIST netlist runs read. `make handoff-package` and `make check-views` package and read
@@ -88,7 +92,7 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
 | SLVT share | at most 35% | tile 8.8%; top 6.6% of its own cells, 8.4% of the chip | `scripts/check_vt_share.py`, 8a342a5 tile, ea94720 top |
 | Four-state reset, `tck` held | no unknown control output | RTL and the routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the 7a001f1 build |
 | Tile clock insertion and skew | at most 350 ps, 100 ps | 251.9 to 286.1 ps, skew 34.3 ps, extracted | `scripts/check_clock_tree.tcl`, 8a342a5 |
-| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 520.8 to 601.3 ps, skew 80.5 ps, routed and extracted (insertion open) | `scripts/check_clock_tree.tcl`, ea94720 |
+| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 520.8 to 601.3 ps, skew 80.5 ps, routed and extracted (insertion open); 510.0 to 587.1 ps, skew 77.1 ps after the ECO, which is not in the chain | `scripts/check_clock_tree.tcl`, ea94720; ECO at 38f7d62 |
 | Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.48% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 8a342a5 |
 | Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,300 flops, chains of 7,724 to 7,732, scan wire 3.72% routed; shift simulation of every chain passes on the routed netlists, against `doc/scan_chains.rst` | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 7a001f1 |
 | Flat timing across the hierarchy | no violation in four modes, SS and FF | setup +7.9 ps at SS, hold -2.0 ps at FF in func, capture and mbist; shift passes (open) | `scripts/flat_timing.sh`, ea94720 |
@@ -104,7 +108,9 @@ come from `make npu_top-final` at ea94720, which redid the top from its clock st
 floorplan, placement and scan of 3df9b2d, and from sign-off's timing group and the project's scripts
 on it (`runs/npu_top_build_ea94720.rst`). The top has not yet been built from an empty folder to its
 final views in one run: the empty-folder build of 5a96e62 stopped at global route, and the build of
-3df9b2d ran every top stage from synthesis to the GDS with `make npu_top-final`.
+3df9b2d ran every top stage from synthesis to the GDS with `make npu_top-final`. The ECO figures
+come from `make npu_top-eco` and `make npu_top-final` at 38f7d62 (final views from the ECO then) on the
+ea94720 route, and from the project's clock and share scripts on them (`runs/npu_top_eco_trunk.rst`).
 
 ### Open
 
@@ -115,10 +121,11 @@ and flat-timing scripts. The other top rows come from the full sign-off run of 7
 
 - Chip clock: insertion 520.8 to 601.3 ps against 595 at ea94720, skew 80.5 ps. The northern side
   buffer's net routed 7 to 10 ps slower than the southern one (21.6 um of M5, an M7 run broken into
-  short pieces), so tile 2's latest flop and row 2's latest registers end past the limit.
+  short pieces), so tile 2's latest flop and row 2's latest registers end past the limit. The ECO's
+  trunk swap took it to 587.1 ps, but the ECO is not in the chain to the final views (below).
 - Top hold: -8.0 ps at FF on 15 endpoints at ea94720 (tile 5's drain outputs into row 1's right
   drain-buffer entries). Flat timing gives -2.0 ps on 3 scan links into row 0's merge. Setup passes.
-  The repair on extracted parasitics (ECO stage) was not run.
+  The ECO at 38f7d62 read -5.2 ps of hold at FF in the flow's final report, with the setup miss below.
 - Top slew: 5 pins over 0.32 ns at SS at ea94720 (worst 0.3972 ns).
 - The repair at global route runs without buffer removal, since with it OpenROAD stops on GRT-0228
   (an edge usage that wraps below zero), also with the clock nets' non-default rules taken off.
@@ -129,9 +136,18 @@ and flat-timing scripts. The other top rows come from the full sign-off run of 7
   that build.
 - The top's route should have the machine to itself: it peaked at 38.4 GB at ea94720, and the fill
   after it reached 46.6 GB at 3df9b2d.
-- `tck` clock slew was last judged at 7a001f1 (105 clock pins over 60 ps).
+- `tck` clock slew was last judged by sign-off at 7a001f1 (105 clock pins over 60 ps). On the ea94720
+  final database, timed with TT Liberty and the SS parasitics, 14 `tck` pins are over 60 ps (worst
+  80.1 ps), all on one leaf whose buffer stands 52 um from its 14 TAP data registers at the end of
+  71 um of M3; the ECO's clock step moves such buffers, the clock stage does not yet.
 - Top cells: 61,933 routed at ea94720 against a ceiling of 30,000.
-- The ECO stage is a second full route, so it is not in the chain to the final views.
+- The ECO stage is a second full route and not in the chain to the final views. At 38f7d62 it left
+  117 markers and a -74.4 ps setup path (reset between rows, slow slew-repair buffers on its data
+  path); its 1,032 hold buffers, for a 10 ps margin, crowd the stream input at the south-edge ports.
+  Its first two runs stopped on DRT-1231 with the route stage's wires kept, and on 55 overlaps of
+  resized cells locked in place; both are fixed in the flow.
+- A short of `gen_row[3].u_broadcast.data[106]` to tile 2 or 3 comes back in every route: its guide
+  drops from M7 to M6 in the global-route cell that straddles the tiles' spine edge.
 - Release 1.0 is not named: no commit has had `make signoff` run from an empty build folder to the
   end at both levels.
 
@@ -156,7 +172,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_H
 | `make handoff-package`, `make check-views` | The package alone (GDS with the tiles merged, LEF, Liberty SS/TT/FF, netlists, SPEF SS/TT/FF, a stand-alone SDC per mode, manifest), and each view read back by a tool that uses it |
 | `make check-views-fails` | The read-back on broken copies of the views, each of which must fail |
 | `make scan-chain-order` | Writes `doc/scan_chains.rst` (chip chains, tile chains, lockup latches, MBIST flag order) from the final netlists |
-| `make npu_top-eco`, `make npu_tile-eco` | ECO on the routed block: slew, setup and hold repair on its extracted parasitics, then a second full detailed route and fill; not in the chain to the final views (see `runs/npu_top_eco.rst`) |
+| `make npu_top-eco`, `make npu_tile-eco` | ECO on the routed block: slew, setup and hold repair on its extracted parasitics, then a second full detailed route and fill; not in the chain to the final views; the top's runs `flow/npu_top/eco_clock.tcl` first (see `runs/npu_top_eco.rst`, `runs/npu_top_eco_trunk.rst`) |
 | `make early-npu_tile` | `signoff run --early` on the placed tile |
 | `make check-floorplan` | The placed databases against the floorplan targets |
 | `make -k checks` | The project's own checks on the final databases and netlists: four-state reset, Vt share, utilization, clock tree, scan chains, the chain tracer's broken cases, scan shift and MBIST against `doc/scan_chains.rst`, flat timing |
