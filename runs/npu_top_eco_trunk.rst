@@ -144,6 +144,31 @@ buffers that the ECO's slew repair added with a slow edge, such as ``wire34381``
 24.0 fF at 159.6 ps slew). The next worst is the MBIST fail flag into the TAP (-29.5 ps against the
 1 ns crossing bound).
 
+Sign-off's timing group and its layout checks without drc, on the ECO's final views at 38f7d62
+(``--only timing`` and ``--only placement,macros,grid,routing,power,ir,lvs``, each run alone with
+``-j 5``), and the project's flat timing (``make check-flat-timing``):
+
+==========================  ====================================================================
+Check                       ECO, 38f7d62
+==========================  ====================================================================
+setup, SS                   -69.0 ps in func, capture and mbist on 19 endpoints (the row reset
+                            path above); -26.9 ps in shift on the MBIST fail flag into the TAP
+hold, FF                    -2.4 ps on 2 endpoints in every mode (``u_tile1/drain_data[97]`` to
+                            ``gen_row[1].u_merge.u_left_buffer.entries[424]_reg``); was -8.0 ps
+                            on 15 at ea94720
+slew, SS                    15 pins over 0.32 ns, worst ``wire34992/Y`` at 0.4052 ns, one of the
+                            ECO's slew-repair buffers
+corners                     pass
+lvs                         20 shorts, among them VDD and VSS to signal nets and nets to
+                            ``s_axis_tdata[108]`` and ``[109]`` at the south-edge ports
+placement, macros, grid     pass
+power, ir                   pass
+flat timing                 setup -74.3 ps at SS, hold +1.3 ps at FF (func, capture, mbist);
+                            shift passes (hold +4.9 ps at FF)
+==========================  ====================================================================
+
+The routing and clocks checks had not ended when this was written.
+
 The ECO met the insertion limit with margin and took the tile pins within 6.7 ps of each other, but
 its second full route and its repair cost more than they gained: 110 more markers, and a setup miss
 on the reset path that the route stage did not have. From the commit after 38f7d62 the final views
