@@ -163,11 +163,13 @@ lvs                         20 shorts, among them VDD and VSS to signal nets and
                             ``s_axis_tdata[108]`` and ``[109]`` at the south-edge ports
 placement, macros, grid     pass
 power, ir                   pass
+clocks                      pass, 45 of 45 items: worst clock slew 51.6 ps at TT (the moved
+                            ``tck`` leaves), port skew 71.4 ps
 flat timing                 setup -74.3 ps at SS, hold +1.3 ps at FF (func, capture, mbist);
                             shift passes (hold +4.9 ps at FF)
 ==========================  ====================================================================
 
-The routing and clocks checks had not ended when this was written.
+The routing check had not ended when this was written.
 
 The ECO met the insertion limit with margin and took the tile pins within 6.7 ps of each other, but
 its second full route and its repair cost more than they gained: 110 more markers, and a setup miss

@@ -139,7 +139,8 @@ and flat-timing scripts. The other top rows come from the full sign-off run of 7
 - `tck` clock slew was last judged by sign-off at 7a001f1 (105 clock pins over 60 ps). On the ea94720
   final database, timed with TT Liberty and the SS parasitics, 14 `tck` pins are over 60 ps (worst
   80.1 ps), all on one leaf whose buffer stands 52 um from its 14 TAP data registers at the end of
-  71 um of M3; the ECO's clock step moves such buffers, the clock stage does not yet.
+  71 um of M3; the ECO's clock step moves such buffers, the clock stage does not yet. Sign-off's
+  clocks check passes on the ECO build of 38f7d62 (worst clock slew 51.6 ps), which is not in the chain.
 - Top cells: 61,933 routed at ea94720 against a ceiling of 30,000.
 - The ECO stage is a second full route and not in the chain to the final views. At 38f7d62 it left
   117 markers and a -74.4 ps setup path (reset between rows, slow slew-repair buffers on its data
