@@ -161,6 +161,10 @@ slew, SS                    15 pins over 0.32 ns, worst ``wire34992/Y`` at 0.405
 corners                     pass
 lvs                         20 shorts, among them VDD and VSS to signal nets and nets to
                             ``s_axis_tdata[108]`` and ``[109]`` at the south-edge ports
+routing                     21 of 25 items fail, every listed fault between x = 162 and 168 um
+                            and y = 3.8 and 5.4 um, beside the ``s_axis_tdata`` ports (cut
+                            shorts on V2, cut spacing on V3 and V4, end-of-line and spacing on
+                            M2 to M5)
 placement, macros, grid     pass
 power, ir                   pass
 clocks                      pass, 45 of 45 items: worst clock slew 51.6 ps at TT (the moved
@@ -169,7 +173,7 @@ flat timing                 setup -74.3 ps at SS, hold +1.3 ps at FF (func, capt
                             shift passes (hold +4.9 ps at FF)
 ==========================  ====================================================================
 
-The routing check had not ended when this was written.
+The drc check was not run on this build.
 
 The ECO met the insertion limit with margin and took the tile pins within 6.7 ps of each other, but
 its second full route and its repair cost more than they gained: 110 more markers, and a setup miss
