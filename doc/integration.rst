@@ -154,9 +154,14 @@ At power-up we expect:
 3. ``rst_n`` and ``reg_rst_n`` released in either order, and ``trst_n`` released (or five ``tck``
    cycles with ``tms`` high).
 
-``s_axis_tready`` rises 16 core cycles after ``rst_n`` is released. The source of the input stream and
-the sink of the output stream must share ``rst_n``, since both streams restart at a new packet after
-it. A ``reg_req`` that is still high after both register-port resets end is taken as a new access.
+``s_axis_tready`` rises on the 16th or 17th rising ``clk`` edge after ``rst_n`` is released. The source
+of the input stream and the sink of the output stream must share ``rst_n``, since both streams restart
+at a new packet after it. A ``reg_req`` that is still high after both register-port resets end is taken
+as a new access.
+
+A register requester that ``rst_n`` does not reset sees ``reg_ack`` fall asynchronously when ``rst_n``
+asserts alone. It must synchronize ``reg_ack``, or take either value on the ``reg_clk`` edge where it
+falls, since an access whose acknowledge it sees has been done.
 
 Power and bumps
 ---------------

@@ -10,8 +10,9 @@ built-in self-test and reads its results. This note gives everything that is see
 Ports
 -----
 
-All ports are synchronous to the clock named in the table, except the three resets and the TAP reset,
-which are asynchronous at the pin.
+All ports are synchronous to the clock named in the table, except the resets, which are asynchronous
+at the pin. ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` also fall at once, without a clock edge,
+when a reset behind them asserts (``rst_n``, and for ``reg_ack`` also ``reg_rst_n``).
 
 ============================  =====  =========  ===============================================
 Port                          Dir    Clock      Function
@@ -140,9 +141,9 @@ A weight load marks every lane of its tile unloaded when its first beat is writt
 when its header word is written: beat 0 loads lanes 0, 2, 4 and 6, and beat 1 loads lanes 1, 3, 5 and 7.
 An unloaded lane gives no result and is idle in every later token group, until a load reaches it.
 
-The TLAST beat of an activation fill, once written, starts every tile on a token group. Each tile runs all its
-loaded lanes over the lists in their regions. Weights are held in the tiles, so the same lists run on
-every later fill until a weight load replaces them.
+The TLAST beat of an activation fill starts every tile on a token group, also when it lies past beat 255
+and is discarded. Each tile runs all its loaded lanes over the lists in their regions. Weights are held
+in the tiles, so the same lists run on every later fill until a weight load replaces them.
 
 Acceptance rules
 ~~~~~~~~~~~~~~~~
@@ -155,7 +156,8 @@ loaded lane.
 The input has a two-beat buffer, and ``s_axis_tready`` is a registered output. It is low in each of
 these cases, and high otherwise:
 
-- ``rst_n`` is asserted, or fewer than 16 core cycles have passed since it was released;
+- ``rst_n`` is asserted, or its release has not yet been followed by 16 or 17 rising ``clk`` edges
+  (section Resets);
 - an MBIST run has been accepted and has not yet finished;
 - the input buffer is full.
 
@@ -200,9 +202,9 @@ no lane has a list still has its end-of-group beat.
 ``m_axis_tvalid`` and ``m_axis_tdata`` follow AXI4-Stream: once ``m_axis_tvalid`` is high, the beat is
 held until ``m_axis_tready`` takes it. The block never drops a result while ``m_axis_tready`` is low. A
 long stall holds the tiles' drains, which delays the clearing of the busy flags and so the next fill.
-Each lane holds one finished result while it waits for the drain, and meanwhile walks its next list up to
-that list's end-of-list entry, where it stops until the held result leaves. RETIRED counts those entries
-as they are walked.
+Each lane holds one finished result while it waits for the drain, and meanwhile walks its next list up to,
+but not including, that list's end-of-list entry, where it stops until the held result leaves. RETIRED
+counts those entries as they are walked.
 
 Register port
 -------------
@@ -214,8 +216,9 @@ An access is a four-phase handshake in ``reg_clk``. The requester raises ``reg_r
 ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack`` when the access is done, with
 ``reg_rdata`` valid for a read, and holds it while ``reg_req`` is high. The requester then lowers
 ``reg_req``, and the block lowers ``reg_ack`` in the next cycle or later. A new request must wait for
-``reg_ack`` to be low. Reads of write-only or unmapped addresses return 0, writes to read-only or unmapped
-addresses are ignored, and every access is acknowledged. ``reg_addr[1:0]`` is ignored.
+``reg_ack`` to be low. Reads of write-only or unmapped addresses, and bits that the register table does
+not list, return 0. Writes to read-only or unmapped addresses are ignored, and every access is
+acknowledged. ``reg_addr[1:0]`` is ignored.
 
 An access crosses into the core clock and back, so it takes about eight ``reg_clk`` cycles.
 
@@ -232,9 +235,10 @@ Address      Name               Type  Contents
 0x004        CONFIG             RW    [4:0] requantization shift, reset 0
 0x008        STATUS             RO    [7:0] busy flags of tiles 7 to 0, [8] MBIST running,
                                       [9] MBIST done since the last start, [10] a packet is open
-0x00C        STREAM_ERRORS      RO    packets with TDEST 9 to 15, plus packets longer than 256 beats
+0x00C        STREAM_ERRORS      RO    packets with TDEST 9 to 15, plus other packets longer than
+                                      256 beats
 0x010        MBIST_REFUSED      RO    MBIST starts refused
-0x014        GROUPS             RO    token groups completed (end-of-group beats sent)
+0x014        GROUPS             RO    token groups completed (end-of-group beats taken on ``m_axis``)
 0x020+4t     BUSY_CYCLES[t]     RO    core cycles in which the busy flag of tile ``t`` was set
 0x040+4t     RETIRED[t]         RO    weight entries retired by the lanes of tile ``t``, null entries
                                       included, scale words and headers excluded
@@ -255,7 +259,9 @@ states. Data registers shift least significant bit first.
 Code         Instruction   Length  Data register
 ===========  ============  ======  =============================================================
 0b0001       IDCODE        32      0x1000_6A3B
-0b1000       MBIST_START   1       Update-DR with 1 requests a run; 0 does nothing
+0b1000       MBIST_START   1       Update-DR with 1 requests a run: a pulse from the rising ``tck``
+                                   edge that leaves Update-DR to the next rising edge. 0 does
+                                   nothing.
 0b1001       MBIST_STATUS  4       captured ``{fail_any, refused, done, running}``, bit 0 running
 0b1010       MBIST_RESULT  160     captured fail flags, bit ``20*t+m`` for macro ``m`` of tile ``t``
 0b1111       BYPASS        1       bypass
@@ -288,20 +294,20 @@ Resets
 
 Each reset can be asserted alone, at any time.
 
-``rst_n`` resets the core clock domain: the input stream, busy flags, tiles, drain, requantization,
-output stream, control registers and MBIST controller. It asserts asynchronously, so ``s_axis_tready``
-and ``m_axis_tvalid`` are low from the first core edge after ``rst_n`` falls, at the latest, and no beat
-is accepted or offered while it is low. Open packets on both streams are abandoned. The source of the
-input stream and the sink of the output stream share ``rst_n`` in the SoC fabric, so each restarts with
-a new packet, and the sink discards the partial token group. After release, the first packet is numbered
-from beat 0, every lane is unloaded, bank contents are kept but undefined for use, the next fill has
-group parity 0, and ``s_axis_tready`` rises 16 core cycles after release. The register-port handshake
-is also held in reset while ``rst_n`` is low, and the TAP is not affected, except that an MBIST run in
-progress is abandoned with ``running`` and ``done`` cleared.
+``rst_n`` resets the core clock domain: the input stream, busy flags, tiles, drain, requantization, output
+stream, control registers and MBIST controller. It asserts asynchronously, so ``s_axis_tready`` and
+``m_axis_tvalid`` fall at once, and no beat is accepted or offered while it is low. Open packets on both
+streams are abandoned. The source of the input stream and the sink of the output stream share ``rst_n`` in
+the SoC fabric, so each restarts with a new packet, and the sink discards the partial token group. After
+release, the first packet is numbered from beat 0, every lane is unloaded, bank and weight-buffer contents
+are kept but undefined for use, the next fill has group parity 0, and ``s_axis_tready`` rises on the 16th
+or 17th rising ``clk`` edge after ``rst_n`` is released. The register-port handshake is also held in reset
+while ``rst_n`` is low, and the TAP is not affected, except that an MBIST run in progress is abandoned
+with ``running`` and ``done`` cleared.
 
-``reg_rst_n`` resets only the register-port handshake, on both sides of its crossing. ``reg_ack`` is low
-from the first ``reg_clk`` edge after ``reg_rst_n`` falls. The control registers keep their values. An
-access in progress when either ``rst_n`` or ``reg_rst_n`` asserts is either done or not done, and is not
+``reg_rst_n`` resets only the register-port handshake, on both sides of its crossing. ``reg_ack`` falls at
+once when ``rst_n`` or ``reg_rst_n`` asserts. The control registers keep their values. An access in
+progress when either ``rst_n`` or ``reg_rst_n`` asserts is either done or not done, and is not
 acknowledged. A ``reg_req`` that is still high, or rises, after both resets have been released is a new
 access, done and acknowledged. Because every access is safe to repeat, a requester that holds its
 request through a reset sees the same result as one that starts again.
@@ -331,10 +337,12 @@ Port                     Dir    Function
 =======================  =====  ==================================================================
 ``clk``                  in     core clock
 ``rst_n``                in     synchronous reset from the top's reset pipeline, active low
-``in_valid``             in     a broadcast beat
+``in_valid``             in     a broadcast beat; the other ``in_*`` inputs are ignored while it
+                                is 0
 ``in_act``               in     the beat belongs to an activation fill (every tile)
 ``in_weight``            in     the beat belongs to a weight load for this tile
-``in_first``             in     first beat of a weight load: marks every lane unloaded
+``in_first``             in     with ``in_weight``, first beat of a weight load for this tile: marks
+                                every lane unloaded
 ``in_last``              in     last beat; with ``in_act`` it starts the tile
 ``in_index[7:0]``        in     beat number, the word written
 ``in_data[511:0]``       in     beat data

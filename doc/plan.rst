@@ -21,7 +21,9 @@ Tile
 ~~~~
 
 The tile has eight lanes (parameter ``LANES``, even, 6 to 8 accepted after trial synthesis). Weight
-buffers each serve a pair of lanes, so the buffer count is ``LANES/2``.
+buffers each serve a pair of lanes, so the buffer count is ``LANES/2``. A tile built with fewer lanes
+ignores the weight data of the buffers it lacks (bits ``128*LANES/2`` and up of a weight beat), and their
+fail flags read 0.
 
 =====================  ========================================================================
 Unit                   Contents
@@ -188,8 +190,8 @@ Resets
   releases on the second edge. Its flops stay out of the chains.
 - ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are gated by the synchronizer outputs, so they
   fall with the reset behind them.
-- Tiles get a pipelined synchronous reset from the top. The input holds ``s_axis_tready`` low for 16
-  core cycles after release, which covers that pipeline to the farthest tile.
+- Tiles get a pipelined synchronous reset from the top. The input holds ``s_axis_tready`` low until
+  the 16th or 17th rising ``clk`` edge after release, which covers that pipeline to the farthest tile.
 - The register-port handshake is held in reset on both sides while either reset is asserted, each
   reset being synchronized into the other domain.
 - The TAP controller and instruction register use asynchronous-reset flops on ``trst_n``, so the TAP

@@ -129,8 +129,8 @@ The scan flops have no asynchronous reset, and the state left by the last patter
 2. Assert ``rst_n`` and ``reg_rst_n``, then set ``test_mode`` to 0.
 3. Run ``clk`` and ``reg_clk`` at their functional rates with both resets low for at least 16 core cycles.
    This covers the reset synchronizer and the pipelined reset to the registers of the farthest tile.
-4. Release the resets and pulse ``trst_n``. ``s_axis_tready`` rises 16 core cycles after ``rst_n`` is
-   released.
+4. Release the resets and pulse ``trst_n``. ``s_axis_tready`` rises on the 16th or 17th rising ``clk``
+   edge after ``rst_n`` is released.
 
 MBIST
 -----
@@ -147,7 +147,8 @@ Conditions
 
 - ``test_mode`` and ``scan_en`` are 0, and ``clk`` runs at 937.5 MHz throughout.
 - ``rst_n`` has been released and ``s_axis_tready`` has risen. ``clk`` must run while the start request
-  is issued, because the request is one ``tck`` period long and is taken by a synchronizer in ``clk``.
+  is issued, because the request is one ``tck`` period long, from the rising edge that leaves
+  Update-DR, and is taken by a synchronizer in ``clk``.
 - The block is idle. A run is refused while a tile computes, a packet is open, or a beat is in the input
   buffer or the broadcast pipeline. The simplest way is to hold ``s_axis_tvalid`` low after reset.
 
@@ -180,8 +181,8 @@ Resets during a test
 Reset          Scan test (``test_mode`` 1)      MBIST run                         TAP access
 =============  ===============================  ================================  =================================
 ``rst_n``      no effect                        abandoned, with ``running`` and   not affected, but MBIST_STATUS
-                                                ``done`` cleared, so it must be   captures ``running`` and ``done``
-                                                started again after release       at 0
+                                                ``done`` cleared, so it must be   captures 0
+                                                started again after release
 ``reg_rst_n``  no effect                        not affected                      not affected
 ``trst_n``     held low throughout, and the     continues, and its result can be  ends the access and selects
                TAP is on no chain               read once MBIST_STATUS is loaded  IDCODE
