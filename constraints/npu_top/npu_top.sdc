@@ -26,19 +26,50 @@ set register_period [get_property [get_clocks reg_clk] period]
 set tap_period [get_property [get_clocks tck] period]
 set tester_share 0.2
 
+# FABRIC ENDPOINTS
+# The fabric's stream registers are clocked at the insertion limit, 595 ps from the clk root at SS,
+# not at this block's mean, so stream inputs launch and stream outputs are captured that much later.
+# The difference is added to every stream input maximum and taken from every stream output minimum.
+# Other corners scale the 595 ps by the corner ratio of the block's own tree. In a session with
+# several corners the largest difference is used, which is the stricter one for both checks.
+set fabric_insertion 595.0
+set fabric_ratio {ss 1.0 tt 0.79 ff 0.68}
+set fabric_offset 0.0
+set scenes [sta::scenes]
+foreach scene $scenes {
+  set mean [mean_clock_arrival clk [expr {[llength $scenes] > 1 ? $scene : ""}]]
+  if {$mean == 0.0} {
+    continue
+  }
+  set corner [string tolower $scene]
+  # one-corner sessions name their scene default
+  if {![dict exists $fabric_ratio $corner]} {
+    set libraries [lmap cell [get_lib_cells */BUFx4_ASAP7_75t_R] {get_full_name $cell}]
+    if {[llength $libraries] != 1 || ![regexp {_(SS|TT|FF)_} $libraries -> corner]} {
+      error "fabric offset: no corner for scene $scene in $libraries"
+    }
+    set corner [string tolower $corner]
+  }
+  set fabric_at [expr {[dict get $fabric_ratio $corner] * $fabric_insertion}]
+  set fabric_offset [expr {max($fabric_offset, $fabric_at - $mean)}]
+}
+set stream_input_max [expr {max(480.0, $tester_share * $core_period) + $fabric_offset}]
+set stream_output_max [expr {max(430.0, $tester_share * $core_period)}]
+set stream_output_min [expr {-$fabric_offset}]
+
 # STREAM INPUT
 set core [at_mean_arrival clk]
 set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast}]
-set_input_delay {*}$core -max [expr {max(480.0, $tester_share * $core_period)}] $stream_inputs
+set_input_delay {*}$core -max $stream_input_max $stream_inputs
 set_input_delay {*}$core -min 0.0 $stream_inputs
-set_output_delay {*}$core -max [expr {max(430.0, $tester_share * $core_period)}] [get_ports s_axis_tready]
-set_output_delay {*}$core -min 0.0 [get_ports s_axis_tready]
+set_output_delay {*}$core -max $stream_output_max [get_ports s_axis_tready]
+set_output_delay {*}$core -min $stream_output_min [get_ports s_axis_tready]
 
 # STREAM OUTPUT
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast}]
-set_output_delay {*}$core -max [expr {max(430.0, $tester_share * $core_period)}] $stream_outputs
-set_output_delay {*}$core -min 0.0 $stream_outputs
-set_input_delay {*}$core -max [expr {max(480.0, $tester_share * $core_period)}] [get_ports m_axis_tready]
+set_output_delay {*}$core -max $stream_output_max $stream_outputs
+set_output_delay {*}$core -min $stream_output_min $stream_outputs
+set_input_delay {*}$core -max $stream_input_max [get_ports m_axis_tready]
 set_input_delay {*}$core -min 0.0 [get_ports m_axis_tready]
 
 # SCAN

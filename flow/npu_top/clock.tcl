@@ -108,6 +108,9 @@ foreach term [concat $tile_pins $register_sinks $gate_sinks] {
 # The 230 um wire from the centre to each side buffer has a repeater halfway: on a copy of the
 # scan-stitched top it took the tile pins from 305.8 to 302.8 ps at SS and 220.0 to 212.3 ps at FF,
 # and the latest top register from 603.4 to 589.6 ps (runs/npu_top_clock.rst).
+# The repeater and the side buffer on each side are SLVT. With LVT buffers there the ea94720 build
+# reached 601.3 ps root to flop against 595, and the same swap by ECO on its routed database took it
+# to 587.1 ps (runs/npu_top_eco_trunk.rst).
 set left_edge 0
 set right_edge Inf
 set stack_bottom Inf
@@ -126,6 +129,7 @@ set entry_x [expr {[microns [$port_box xMax]] + 2.0}]
 set centre_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 
 set trunk_master BUFx24_ASAP7_75t_L
+set side_master BUFx24_ASAP7_75t_SL
 set tap_master BUFx16f_ASAP7_75t_L
 set leaf_master BUFx8_ASAP7_75t_L
 set delay_master BUFx4_ASAP7_75t_L
@@ -151,10 +155,10 @@ foreach side {south north} {
     expr {($y < $centre_y) == ($side eq "south") ? $y : [continue]}
   }]
   set middle_y [expr {[tcl::mathop::+ {*}$side_ys] / [llength $side_ys]}]
-  set mid_net [clock_buffer clkbuf_trunk_${side}_mid $trunk_master $spine_x \
+  set mid_net [clock_buffer clkbuf_trunk_${side}_mid $side_master $spine_x \
     [expr {($centre_y + $middle_y) / 2.0}] $centre_net]
   lappend trunk_nets $mid_net
-  set side_net [clock_buffer clkbuf_trunk_$side $trunk_master $spine_x $middle_y $mid_net]
+  set side_net [clock_buffer clkbuf_trunk_$side $side_master $spine_x $middle_y $mid_net]
   lappend trunk_nets $side_net
   dict set side_nets $side $side_net
   foreach y $side_ys {
@@ -644,6 +648,46 @@ foreach root {tck reg_clk} {
   }
 }
 puts "$far_copies far sink groups of tck and reg_clk given a driver of their own"
+
+# LEAVES BESIDE THEIR REGISTERS
+# The tree builder can still leave a leaf buffer well away from the registers it drives. In the
+# ea94720 build a tck leaf stood in the spine 52 um from its 14 TAP data registers, at the end of
+# 71 um of M3, and those registers saw up to 80.1 ps of clock slew at TT against 60 ps. A tck or
+# reg_clk buffer that drives registers only, with their centre more than leaf_reach um away, is moved
+# to that centre, so that the long wire is its input's, with a single load.
+set leaf_reach 20.0
+set leaf_moves 0
+foreach root {tck reg_clk} {
+  set pending [list [$block findNet $root]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set sinks {}
+    set buffered 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[string match {[BI][UNC][FVG]*} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+        set buffered 1
+        continue
+      }
+      lappend sinks [list $term {*}[lrange [$term getAvgXY] 1 2]]
+    }
+    set driver [$net getFirstOutput]
+    if {$buffered || [llength $sinks] == 0 || $driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lassign [centre $sinks] x y
+    lassign [$driver getAvgXY] found x0 y0
+    if {[microns [expr {abs($x - $x0) + abs($y - $y0)}]] <= $leaf_reach} continue
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    incr leaf_moves
+  }
+}
+puts "$leaf_moves leaf buffers of tck and reg_clk moved to their registers"
 
 # REPEATERS
 # A long clock wire is slower at FF, relative to the buffers, than at SS, so a branch balanced by delay
