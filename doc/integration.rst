@@ -98,22 +98,20 @@ Tile clock pin to flop                  225.0 to 313.1        350
 Skew, root to flop                      102.3                 100
 ======================================  ====================  ===========
 
-The fabric's stream endpoints must be balanced to the same root as the block's ``clk`` registers. The
-balancing point is the mean arrival of ``clk`` at the top's registers, 596 ps at SS (the port-skew check
-of the sign-off run on the fbb99d4 build). The written SDC refers every ``clk`` port budget to the
-register nearest that mean (``gen_row[0].u_merge.out_data[59]_reg`` in func), and ``reg_clk`` and
-``tck`` budgets to the register nearest their own mean in the same way. A fabric that is balanced to a
-different insertion moves every stream budget by the difference.
-
-The balancing point above is from the fbb99d4 build. In the 67d4670 build the top's registers moved
-earlier (538 to 621 ps from 572 to 702 ps), so the point moves with them; its new figure comes from
-the port-skew check of a sign-off run of that build (``runs/npu_top_signoff_67d4670.rst``).
+The fabric's stream endpoints are balanced to the same root as the block's ``clk`` registers, at
+595 ps at SS, and the stream budgets count from them. The written SDC refers every ``clk`` port budget
+to the register nearest the mean arrival of ``clk`` at the top's registers, and adds the distance from
+that mean to 595 ps to each stream input's maximum delay and takes it from each stream output's minimum
+delay (the plan, Clocks and crossings, gives the figures at TT and FF). ``reg_clk`` and ``tck``
+budgets count from the register nearest their own mean. A fabric that is balanced to a different
+insertion moves every stream budget by the difference.
 
 Port budgets
 ------------
 
-Budgets are the external delay that the block allows, counted from the mean clock arrival above. The
-minimum delay is 0 for every port. Sign-off drives every input, the clock pins included, with
+Budgets are the external delay that the block allows. Stream budgets count from the fabric's
+endpoints at 595 ps, and the others from the block's mean clock arrival above. The minimum delay is 0
+for every port. Sign-off drives every input, the clock pins included, with
 ``BUFx4_ASAP7_75t_R`` and loads every output with 5 fF, so a weaker driver or a larger load is not
 covered.
 

@@ -181,6 +181,22 @@ The timing modes are ``func``, ``shift``, ``capture`` and ``mbist`` at both leve
 through ``npu_sync`` (two flops) or the register-port toggle handshake. The MBIST fail flags are
 static once ``done`` is set, so ``tck`` reads them qualified by the synchronized done flag.
 
+The fabric's stream registers hang on the same ``clk`` root at the insertion limit, 595 ps at SS. The
+block's own registers are clocked earlier on average, so a stream input is launched, and a stream
+output captured, later than the block's mean arrival by the difference. The SDC adds that difference
+to every stream input's maximum delay and takes it from every stream output's minimum delay. The
+input minimum and output maximum stay counted from the block's mean, which is the stricter side for
+them. The other ports' partners (register requester, tester, TAP controller) have no clock point in
+the specification, so their budgets count from the block's mean.
+
+At TT and FF we take the fabric's insertion as 595 ps scaled by the corner ratio of the block's own
+tree. LVT clock buffers (BUFx4 to BUFx24, middle of their Liberty tables) run at 57% of their SS delay
+at FF and 73% at TT, while wire delay is the same at every corner, since ASAP7 has one RC set. The
+top registers' mean arrival at FF was 0.675 times that at SS in the fast-corner record
+(``runs/npu_top_clock_ff.rst``), so about a quarter of the tree's SS delay is wire. That gives ratios
+of 0.68 at FF and 0.80 at TT. A session with several corners uses the largest difference, which is
+the stricter one for both checks.
+
 Resets
 ------
 
@@ -453,16 +469,14 @@ difference.
   100 um is then cut into groups of at most 60 um, each with a copy of its driver fed through a
   repeater every 60 um. One ``tck`` leaf had driven the TAP's registers in the south band from the
   spine, 383 um away, at 485 ps of slew.
-- The ECO stage, on the routed top and its extracted parasitics, gives both trunk side buffers the
-  SLVT BUFx24, and the mid buffer of a side whose tile leaves are still more than 4 ps later on
-  average. On the ea94720 route, in the flow's derated timing, that took the southern leaves from
-  317 to 309 ps and the northern ones from 326 to 330 ps to 309 to 313 ps; without derates the
-  northern swaps alone took those leaves from 310 to 314 ps to 295 to 298 ps and the latest top
-  register from 599.3 to 583.5 ps (``runs/npu_top_eco_trunk.rst``). It also moves each ``tck`` or ``reg_clk`` leaf buffer that stands
-  more than 20 um from its registers' centre to that centre: one ``tck`` leaf had stood 52 um from
-  the TAP's data registers, with 80 ps of clock slew at TT.
-- Clock buffers are LVT at both levels, named in the flow, apart from the trunk buffers that the
-  top's ECO stage swaps to SLVT.
+- Each side's trunk repeater and side buffer are SLVT BUFx24. With LVT buffers there the ea94720
+  build reached 601.3 ps root to flop. The same swap, made by ECO on its routed database, took the
+  northern tile leaves from 310 to 314 ps to 295 to 298 ps without derates and the chip's insertion
+  to 587.1 ps (``runs/npu_top_eco_trunk.rst``).
+- A ``tck`` or ``reg_clk`` leaf buffer that stands more than 20 um from its registers' centre is moved
+  to that centre. One ``tck`` leaf had stood 52 um from the TAP's data registers, with 80 ps of clock
+  slew at TT.
+- Clock buffers are LVT at both levels, named in the flow, apart from the top's SLVT trunk buffers.
 - In the tile the tree is built with leaves of at most 40 um, eight clock gates to a leaf, and each
   gated subtree padded to the latest subtree's mean. The SRAM clock pins have a branch of their own
   (a buffer at each pin, a group buffer for the pins within 60 um, a trunk fed beside the clock pin),

@@ -33,7 +33,7 @@ set tester_share 0.2
 # Other corners scale the 595 ps by the corner ratio of the block's own tree. In a session with
 # several corners the largest difference is used, which is the stricter one for both checks.
 set fabric_insertion 595.0
-set fabric_ratio {ss 1.0 tt 0.79 ff 0.68}
+set fabric_ratio {ss 1.0 tt 0.80 ff 0.68}
 set fabric_offset 0.0
 set scenes [sta::scenes]
 foreach scene $scenes {
