@@ -87,9 +87,28 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts $handle [format "setup_slack_ps %.1f\nhold_slack_ps %.1f\nunannotated %d" $setup $hold $missing]
 close $handle
+
+# STREAM PORTS
+# The two checks that the fabric's endpoints at 595 ps move: setup from the stream inputs and hold to
+# the stream outputs
+set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast m_axis_tready}]
+set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast s_axis_tready}]
+set stream_setup [find_timing_paths -from $stream_inputs -path_delay max]
+set stream_hold [find_timing_paths -to $stream_outputs -path_delay min]
+if {![llength $stream_setup] || ![llength $stream_hold]} {
+  fail "no timed path from the stream inputs or to the stream outputs"
+}
+set stream_setup_ps [get_property [lindex $stream_setup 0] slack]
+set stream_hold_ps [get_property [lindex $stream_hold 0] slack]
+set handle [open $::env(REPORT) a]
+puts $handle [format "stream_input_setup_ps %.1f\nstream_output_hold_ps %.1f" $stream_setup_ps $stream_hold_ps]
+close $handle
+report_checks -from $stream_inputs -path_delay max >> $::env(REPORT)
+report_checks -to $stream_outputs -path_delay min >> $::env(REPORT)
+
 report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORT)
 report_checks -path_delay max >> $::env(REPORT)
 report_checks -path_delay min >> $::env(REPORT)
-puts [format "%s %s: setup %.1f ps, hold %.1f ps, %d loaded nets without parasitics (%d drivers unannotated, %d partly)" \
-  $mode $corner $setup $hold $missing $unannotated $partial]
+puts [format "%s %s: setup %.1f ps, hold %.1f ps, stream input setup %.1f ps, stream output hold %.1f ps, %d loaded nets without parasitics (%d drivers unannotated, %d partly)" \
+  $mode $corner $setup $hold $stream_setup_ps $stream_hold_ps $missing $unannotated $partial]
