@@ -56,6 +56,8 @@ Top, no mirroring          clock tree       +7.2      0         +7.7      n/a   
 Top, no mirroring          global route     -13.6     -21       +6.2      0           n/a        264,965     ea94720
 Top, no mirroring          detailed route   +7.7      0         -11.1     0           7          264,965     ea94720
 Top, ECO with trunk swap   ECO route        -74.4     -108      -5.2      n/a         117        265,095     38f7d62
+Tile, third machine        global route     +6.8      0         +6.9      0           n/a        17,001      24ac895
+Tile, third machine        detailed route   +23.2     0         -2.3      0           0          17,001      24ac895
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -99,3 +101,6 @@ ea94720 (``runs/npu_top_build_ea94720.rst``); their routed rows are the final st
 The ECO row is ``make npu_top-eco`` and ``make npu_top-final`` at 38f7d62 on the no-mirroring route,
 with the final stage's extracted figures and the design area of the ECO's report; its two earlier runs
 stopped on DRT-1231 and on a placement check (``runs/npu_top_eco_trunk.rst``).
+The third-machine tile rows are ``make npu_tile-final`` at 24ac895 from an empty build folder; its
+stages match the 8a342a5 build up to the clock tree and part from it at the global route's repair,
+and the tile passed sign-off on this build (``runs/npu_tile_signoff_24ac895.rst``).

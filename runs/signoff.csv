@@ -1,18 +1,18 @@
 name,figure,value
 npu_tile,bench_lane_entries_per_cycle,0.7689
 npu_tile,bench_tile_entries_per_cycle,6.151
-npu_tile,cell_area_um2,5557.62
+npu_tile,cell_area_um2,5583.66
 npu_tile,core_area_um2,31103.8
 npu_tile,die_area_um2,31886.5
 npu_tile,excepted_endpoints,0
 npu_tile,exceptions,4
-npu_tile,hold_slack_ns,0.009733
+npu_tile,hold_slack_ns,0.005215
 npu_tile,period_ns,1.0667
-npu_tile,power_mw,62.3958
-npu_tile,setup_slack_ns,0.023828
+npu_tile,power_mw,62.4213
+npu_tile,setup_slack_ns,0.023229
 npu_tile,synth_cells,27290
 npu_tile,timed_endpoints,57100
-npu_tile,wire_length_um,412368
+npu_tile,wire_length_um,413489
 npu_top,bench_lane_entries_per_cycle,0.7689
 npu_top,bench_tile_entries_per_cycle,6.151
 npu_top,cell_area_um2,9288.76

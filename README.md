@@ -18,13 +18,14 @@ and test protocol for integration in `doc/integration.rst`.
 The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes since then in
 `doc/plan.rst`). Every open miss is listed in `signoff/pending`.
 
-- The tile, built by `make npu_tile-final` at 8a342a5 with its new flow (leaves of at most 40 um,
-  the SRAMs on a clock branch of their own, strap pairs at macro-edge row ends, slew repaired to
-  260 ps), gives SIGNOFF PASS in a full run: hold +9.7 ps, setup +23.8 ps, IR 0.28%, clock slew
-  41.2 ps, DRC and LVS clean (`runs/npu_tile_signoff_8a342a5.rst`). Its clock is 251.9 to 286.1 ps
-  from its pin with 34.3 ps of skew. On a new machine it was built again by make from an empty build
-  folder at 9d273fe, repeated every stage figure, and passed a full sign-off run with `--record`
-  again, with `runs/signoff.csv` unchanged (`runs/npu_tile_signoff_9d273fe.rst`).
+- The tile's flow and RTL have not changed since 8a342a5 (leaves of at most 40 um, the SRAMs on a
+  clock branch of their own, strap pairs at macro-edge row ends, slew repaired to 260 ps). Built by
+  make from an empty build folder at 24ac895 on this machine, it gives SIGNOFF PASS in a full run:
+  setup +23.2 ps, hold +5.2 ps, IR 0.28%, clock slew 42.4 ps, DRC and LVS clean, and its clock is
+  252.1 to 288.7 ps from its pin (`runs/npu_tile_signoff_24ac895.rst`). Its stages match the
+  8a342a5 and 9d273fe builds up to the clock tree and part from them at the global route's repair,
+  which repeats on this machine. Those two builds gave setup +23.8 ps and hold +9.7 ps
+  (`runs/npu_tile_signoff_8a342a5.rst`, `runs/npu_tile_signoff_9d273fe.rst`).
 - The last top judged by a full sign-off run is the one built by `make npu_top-final` at 7a001f1 on
   that tile (`runs/npu_top_signoff_7a001f1.rst`). That run with `--record` passes DRC (672
   windows), LVS, IR, levels and the function checks, and misses slack (setup -11.5 ps on 5 endpoints,
@@ -75,23 +76,23 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
 | Throughput, lowest tile between fills | at least 5.6 entries a cycle | 6.151 | tile sign-off bench, 358e1fd |
 | Throughput per lane | at least 0.7 | 0.769 | tile sign-off bench, 358e1fd |
 | Activation latency from request | at most 5 cycles | 5 cycles (C0 to C4) | tile RTL, `doc/plan.rst` |
-| Bench runs on the RTL | all pass | every bench item passes, 15 at the tile and 17 at the top | tile sign-off, 8a342a5; top bench run on d4cb01c |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | tile sign-off, 8a342a5; top sign-off, 7a001f1 |
-| Coverage, lines and branches | at least 90% | tile 99.4%, 99.3%; top 99.8%, 99.8% | tile sign-off, 9d273fe; top function run on the RTL of 19a634a |
+| Bench runs on the RTL | all pass | every bench item passes, 15 at the tile and 17 at the top | tile sign-off, 24ac895; top bench run on d4cb01c |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | tile sign-off, 24ac895; top sign-off, 7a001f1 |
+| Coverage, lines and branches | at least 90% | tile 99.4%, 99.3%; top 99.8%, 99.8% | tile sign-off, 24ac895; top function run on the RTL of 19a634a |
 | Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 95.0% with the tile bench of its own (90.0% by the design bench alone); top 100%, 95.0% | tile mutants run of 0284af2 (`runs/mutant_survivors.rst`); top function run on d4cb01c |
-| Tile cells | estimate 25,000, ceiling 50,000 | 27,290 synthesized, 37,147 routed | tile sign-off, 8a342a5 |
+| Tile cells | estimate 25,000, ceiling 50,000 | 27,290 synthesized, 37,513 routed | tile sign-off, 24ac895 |
 | Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,375 synthesized, 61,933 routed, over the ceiling after about 5,200 hold and 3,300 slew buffers and repair (open) | final stage, ea94720 |
 | Tile outline and utilization | 1:1.5 at 52% | 145.8 x 218.7 um, 51.7% placed, 55% routed | `scripts/check_utilization.py`, final stage, 8a342a5 |
-| Tile setup, SS, extracted, 5% OCV | no violation in four modes | +23.8 ps | tile sign-off, 8a342a5 |
-| Tile hold, FF, extracted | no violation in four modes | +9.7 ps | tile sign-off, 8a342a5 |
+| Tile setup, SS, extracted, 5% OCV | no violation in four modes | +23.2 ps | tile sign-off, 24ac895 |
+| Tile hold, FF, extracted | no violation in four modes | +5.2 ps | tile sign-off, 24ac895 |
 | Top setup, SS, extracted, 5% OCV | no violation in four modes | +11.4 ps (shift), +16.3 ps (func, capture, mbist) | top sign-off timing group, ea94720 |
 | Top hold, extracted | no violation in four modes | -8.0 ps at FF on 15 endpoints in every mode, +3.8 ps at TT (open) | top sign-off timing group, ea94720 |
-| Tile slew, clock slew | Liberty's and 60 ps | worst 0.289 ns, clock 41.2 ps | tile sign-off, 8a342a5 |
-| DRC, LVS | clean | tile clean; top DRC clean on 672 of 3,360 windows, LVS clean | tile sign-off, 8a342a5; top sign-off, 7a001f1 |
-| Static IR drop | tile 0.4%, top 2.0% | tile 0.28% on VDD, 0.28% on VSS; top 1.58% on VDD, 1.54% on VSS | tile sign-off, 8a342a5; top sign-off, 7a001f1 |
+| Tile slew, clock slew | Liberty's and 60 ps | clock 42.4 ps, no slew miss | tile sign-off, 24ac895 |
+| DRC, LVS | clean | tile clean; top DRC clean on 672 of 3,360 windows, LVS clean | tile sign-off, 24ac895; top sign-off, 7a001f1 |
+| Static IR drop | tile 0.4%, top 2.0% | tile 0.28%; top 1.58% on VDD, 1.54% on VSS | tile sign-off, 24ac895; top sign-off, 7a001f1 |
 | SLVT share | at most 35% | tile 8.8%; top 6.6% of its own cells, 8.4% of the chip | `scripts/check_vt_share.py`, 8a342a5 tile, ea94720 top |
 | Four-state reset, `tck` held | no unknown control output | RTL and the routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the 7a001f1 build |
-| Tile clock insertion and skew | at most 350 ps, 100 ps | 251.9 to 286.1 ps, skew 34.3 ps, extracted | `scripts/check_clock_tree.tcl`, 8a342a5 |
+| Tile clock insertion and skew | at most 350 ps, 100 ps | 252.1 to 288.7 ps, extracted; sign-off skew 40.2 ps | `scripts/check_clock_tree.tcl` and tile sign-off, 24ac895 |
 | Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 520.8 to 601.3 ps, skew 80.5 ps, routed and extracted (insertion open); 510.0 to 587.1 ps, skew 77.1 ps after the ECO, which is not in the chain | `scripts/check_clock_tree.tcl`, ea94720; ECO at 38f7d62 |
 | Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.48% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 8a342a5 |
 | Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,300 flops, chains of 7,724 to 7,732, scan wire 3.72% routed; shift simulation of every chain passes on the routed netlists, against `doc/scan_chains.rst` | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 7a001f1 |
