@@ -67,7 +67,36 @@ if {[info commands stock_repair_timing] eq ""} {
 proc estimate_parasitics {args} {
   set ::route_parasitics [expr {"-global_routing" in $args}]
   stock_estimate_parasitics {*}$args
+  if {$::route_parasitics && ![info exists ::constraints_on_routes]} {
+    set ::constraints_on_routes 1
+    constraints_on_parasitics
+  }
 }
+
+# CONSTRAINTS ON PARASITICS
+# The stream budgets are offset by the distance from the registers' mean clock arrival to the fabric's
+# endpoints, taken when the constraints are read. The global-route and ECO stages read them before
+# any parasitics, when the tree has no wire delay: at b4d94fa the global-route stage read a mean of
+# 317 ps at SS and offset the stream budgets by 278 ps, where the same database gives 108 ps on its
+# global routes, and its repair chased those budgets (runs/npu_top_build_b4d94fa.rst). The
+# constraints are read again once the first global-route estimate or a SPEF is in.
+proc constraints_on_parasitics {} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built || ![info exists ::sdc_files]} {
+    return
+  }
+  read_constraints $::sdc_files
+  set_propagated_clock [all_clocks]
+  puts "constraints read again on parasitics, stream offset [format %.1f $::fabric_offset] ps"
+}
+
+if {[info commands stock_read_spef] eq ""} {
+  rename read_spef stock_read_spef
+}
+proc read_spef {args} {
+  stock_read_spef {*}$args
+  constraints_on_parasitics
+}
+
 proc repair_timing {args} {
   if {[info exists ::route_parasitics] && $::route_parasitics} {
     lappend args -skip_buffer_removal
