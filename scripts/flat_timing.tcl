@@ -93,12 +93,16 @@ close $handle
 # the stream outputs
 set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast s_axis_tready}]
+# Each search frees the paths of the one before, so the slack is read at once.
 set stream_setup [find_timing_paths -from $stream_inputs -path_delay max]
-set stream_hold [find_timing_paths -to $stream_outputs -path_delay min]
-if {![llength $stream_setup] || ![llength $stream_hold]} {
-  fail "no timed path from the stream inputs or to the stream outputs"
+if {![llength $stream_setup]} {
+  fail "no timed path from the stream inputs"
 }
 set stream_setup_ps [get_property [lindex $stream_setup 0] slack]
+set stream_hold [find_timing_paths -to $stream_outputs -path_delay min]
+if {![llength $stream_hold]} {
+  fail "no timed path to the stream outputs"
+}
 set stream_hold_ps [get_property [lindex $stream_hold 0] slack]
 set handle [open $::env(REPORT) a]
 puts $handle [format "stream_input_setup_ps %.1f\nstream_output_hold_ps %.1f" $stream_setup_ps $stream_hold_ps]
