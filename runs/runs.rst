@@ -58,6 +58,10 @@ Top, no mirroring          detailed route   +7.7      0         -11.1     0     
 Top, ECO with trunk swap   ECO route        -74.4     -108      -5.2      n/a         117        265,095     38f7d62
 Tile, third machine        global route     +6.8      0         +6.9      0           n/a        17,001      24ac895
 Tile, third machine        detailed route   +23.2     0         -2.3      0           0          17,001      24ac895
+Top, fabric stream budget  placement        -102.1    -14,515   -7.9      n/a         n/a        262,943     b4d94fa
+Top, fabric stream budget  clock tree       +6.3      0         -16.0     n/a         n/a        n/a         b4d94fa
+Top, fabric stream budget  global route     -127.2    -7,456    -48.7     0           n/a        265,006     b4d94fa
+Top, fabric stream budget  detailed route   -109.7    -7,130    -67.5     0           3          265,006     b4d94fa
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -104,3 +108,7 @@ stopped on DRT-1231 and on a placement check (``runs/npu_top_eco_trunk.rst``).
 The third-machine tile rows are ``make npu_tile-final`` at 24ac895 from an empty build folder; its
 stages match the 8a342a5 build up to the clock tree and part from it at the global route's repair,
 and the tile passed sign-off on this build (``runs/npu_tile_signoff_24ac895.rst``).
+The fabric-stream-budget rows are ``make npu_top-final`` at b4d94fa from an empty build folder, on the
+tile of 24ac895. Its global-route and final stages read the stream offset without parasitics (278 ps
+where the extracted tree gives 41 to 57 ps), so their figures are against those budgets
+(``runs/npu_top_build_b4d94fa.rst``).

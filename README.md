@@ -7,7 +7,7 @@ design is eight hardened tiles (`npu_tile`, 8 lanes, 16 activation banks and 4 w
 each, 160 SRAM macros in all) and a top level (`npu_top`) with the 512-bit broadcast, the drain and
 requantization, the register port, the TAP and the MBIST controller.
 
-![Routed top with its eight tiles, ea94720](runs/npu_top_routed_ea94720.png)
+![Routed top with its eight tiles, b4d94fa](runs/npu_top_routed_b4d94fa.png)
 
 The specification is in `doc/plan.rst`, what is seen at the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the views, clocks, power
@@ -32,36 +32,31 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   hold -10.5 ps at FF), slew on 9 pins, `tck` clock slew and routing (2 judged M3 spacing faults at
   the VSS via stacks on the spine's centre line). Its figures are in `runs/signoff.csv`. Chip clock
   skew is 80.1 ps and passes; insertion is 609.6 ps against 595.
-- Since then the merge's select starts at a register (19a634a, an RTL change: the choice is set a
-  cycle ahead from the next turn and the buffers' next head flags), registers fed by the band within
-  30 um above it hang on the band, `tck` leaves are split beyond 40 um and the trunk wire to each side
-  buffer has a repeater halfway. The top was built with them by `make npu_top-final` from its synthesis
-  at 3df9b2d (`runs/npu_top_build_19a634a.rst`). The clock stage ended at +9.5 ps setup and +8.6 ps
-  hold, the global route at -41.2 ps and -16.8 ps, and the detailed route with 5 markers in 8
-  iterations (peak 41 GB, 46.6 GB in the fill after it). The final stage reads setup -100.2 ps on one
-  reset path and -13.5 ps after it, and hold -26.0 ps at FF on the drain buffers' tile captures. The
-  row-3 merge select of the build before (-59.8 ps at global route) is gone from the violators.
-- That build's routed clock had a chip skew of 107.1 ps and an insertion of 633.9 ps, with the
-  northern tile pins 38 ps after the southern ones. The cause was not the clock stage's estimate: the
-  global-route stage's legalization turned back the 24,475 cells that the clock stage had mirrored,
-  and the incremental route of their nets put the clock net from the spine's centre to the northern
-  trunk on 118 um of M5 (`runs/npu_top_trunk_route.rst`). From ea94720 the top's back end leaves
-  `optimize_mirroring` out, and the hubs aim 8 ps before the tiles' mean register.
-- The top was built with that change by `make npu_top-final` from its clock stage at ea94720
-  (`runs/npu_top_build_ea94720.rst`): clock stage +7.2/+7.7 ps, global route -13.6/+6.2 ps, 7 router
-  markers (peak 38.4 GB), final stage +7.7/-11.1 ps. Sign-off's timing group on it passes setup in
-  every mode and corner (worst +11.4 ps) and misses hold at FF by 8.0 ps on 15 tile-capture endpoints
-  and slew on 5 pins. Chip skew is 80.5 ps and insertion 601.3 ps (limit 595). Flat timing reads
-  +7.9 ps and -2.0 ps. The table below gives these figures for the rows that those runs judge.
+- The top was built by `make npu_top-final` from an empty build folder at b4d94fa, from its synthesis
+  to its GDS in one run, on the tile of 24ac895 (`runs/npu_top_build_b4d94fa.rst`). Against the
+  ea94720 build (`runs/npu_top_build_ea94720.rst`), its stream budgets count from the fabric's
+  endpoints at 595 ps (the plan, Clocks and crossings), each side's trunk repeater and side buffer
+  are SLVT BUFx24, and the clock stage moves `tck` and `reg_clk` leaf buffers that stand over 20 um
+  from their registers to them. The chip's clock runs 509.0 to 587.1 ps from the pin with 78.0 ps of
+  skew, inside the 595 ps limit in the chain for the first time. Sign-off's clocks check passes
+  (clock slew 43.4 ps at TT), and LVS, placement, macros, grid, power and IR pass.
+- Sign-off's timing group on that build misses setup at SS by 28.4 ps (33.2 ps in shift) on the TAP's
+  capture of row 0's fail flags, hold at FF by 15.9 ps on 7 endpoints from `scan_in` into the first
+  flop of chain 1, and slew on 5 pins. Flat timing reads -31.8 ps and -18.7 ps. The router left 3
+  markers, all M3 spacing at VSS via stacks.
+- That build's global-route stage read its constraints before any parasitics, so the stream offset
+  came out at 278 ps (107.7 ps on its global routes), and the repair chased those budgets: it sped up
+  the `m_axis_tready` paths and gave each stream output a chain of hold buffers. The stream checks
+  pass at sign-off on it, counted from the fabric's endpoints (input setup +129.9 ps at SS, output
+  hold +183.2 ps at FF). From 40ae750 the top's back end reads its constraints again once parasitics
+  are in. That reruns the top from its clock stage, which has not been done yet.
 - The repair at global route still needs `-skip_buffer_removal`: with the clock nets' non-default
   rules taken off, the repair with buffer removal stopped on GRT-0228 again at its first move.
-- The ECO stage (`make npu_top-eco`, by hand) repairs on the extracted parasitics after a clock step
-  of the top's own (`flow/npu_top/eco_clock.tcl`): both trunk side buffers and the later side's mid
-  buffer become SLVT BUFx24, and `tck`/`reg_clk` leaf buffers over 20 um from their registers move
-  to them. On the ea94720 route at 38f7d62 it met the chip's clock insertion (587.1 ps, skew
-  77.1 ps, tile pins 294.3 to 301.0 ps), but its second full route left 117 router markers, 104 of
-  them at the stream input beside the south-edge ports, and its final report reads setup -74.4 ps on
-  the row reset path. So the final views still come from the route stage (`runs/npu_top_eco_trunk.rst`).
+- The ECO stage (`make npu_top-eco`, by hand) repairs on the extracted parasitics and routes the top a
+  second time in full. It ran at 38f7d62 on the ea94720 route with a clock step of the top's own
+  (`flow/npu_top/eco_clock.tcl`, the SLVT trunk swap and leaf move that the clock stage now makes),
+  and left 117 router markers and a -74.4 ps setup path (`runs/npu_top_eco_trunk.rst`). It was not
+  run on the b4d94fa build, and the final views come from the route stage.
 - Test and hand-off: the test protocol (`doc/test_protocol.rst`) and a chain description generated
   from the final netlists (`doc/scan_chains.rst`, regenerated for the 7a001f1 build), which the scan
   shift and MBIST netlist runs read. `make handoff-package` and `make check-views` package and read
@@ -81,75 +76,69 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
 | Coverage, lines and branches | at least 90% | tile 99.4%, 99.3%; top 99.8%, 99.8% | tile sign-off, 24ac895; top function run on the RTL of 19a634a |
 | Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 95.0% with the tile bench of its own (90.0% by the design bench alone); top 100%, 95.0% | tile mutants run of 0284af2 (`runs/mutant_survivors.rst`); top function run on d4cb01c |
 | Tile cells | estimate 25,000, ceiling 50,000 | 27,290 synthesized, 37,513 routed | tile sign-off, 24ac895 |
-| Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,375 synthesized, 61,933 routed, over the ceiling after about 5,200 hold and 3,300 slew buffers and repair (open) | final stage, ea94720 |
+| Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,375 synthesized, 62,285 routed, over the ceiling after 9,546 hold buffers and the slew and timing repair (open) | final stage, b4d94fa |
 | Tile outline and utilization | 1:1.5 at 52% | 145.8 x 218.7 um, 51.7% placed, 55% routed | `scripts/check_utilization.py`, final stage, 8a342a5 |
 | Tile setup, SS, extracted, 5% OCV | no violation in four modes | +23.2 ps | tile sign-off, 24ac895 |
 | Tile hold, FF, extracted | no violation in four modes | +5.2 ps | tile sign-off, 24ac895 |
-| Top setup, SS, extracted, 5% OCV | no violation in four modes | +11.4 ps (shift), +16.3 ps (func, capture, mbist) | top sign-off timing group, ea94720 |
-| Top hold, extracted | no violation in four modes | -8.0 ps at FF on 15 endpoints in every mode, +3.8 ps at TT (open) | top sign-off timing group, ea94720 |
+| Top setup, SS, extracted, 5% OCV | no violation in four modes | -28.4 ps (func, capture, mbist) and -33.2 ps (shift) on the TAP's capture of row 0's fail flags (open) | top sign-off timing group, b4d94fa |
+| Top hold, extracted | no violation in four modes | -15.9 ps at FF on 7 endpoints in every mode, `scan_in` into chain 1's first flop; +3.2 ps at TT (open) | top sign-off timing group, b4d94fa |
 | Tile slew, clock slew | Liberty's and 60 ps | clock 42.4 ps, no slew miss | tile sign-off, 24ac895 |
-| DRC, LVS | clean | tile clean; top DRC clean on 672 of 3,360 windows, LVS clean | tile sign-off, 24ac895; top sign-off, 7a001f1 |
-| Static IR drop | tile 0.4%, top 2.0% | tile 0.28%; top 1.58% on VDD, 1.54% on VSS | tile sign-off, 24ac895; top sign-off, 7a001f1 |
-| SLVT share | at most 35% | tile 8.8%; top 6.6% of its own cells, 8.4% of the chip | `scripts/check_vt_share.py`, 8a342a5 tile, ea94720 top |
+| DRC, LVS | clean | tile clean; top LVS clean; top DRC clean on 672 of 3,360 windows at 7a001f1, not run since | tile sign-off, 24ac895; top layout checks, b4d94fa |
+| Static IR drop | tile 0.4%, top 2.0% | tile 0.28%; top 1.51% on VDD, 1.54% on VSS | tile sign-off, 24ac895; top layout checks, b4d94fa |
+| SLVT share | at most 35% | tile 8.7%; top 8.9% of its own cells, 8.8% of the chip | `scripts/check_vt_share.py`, 24ac895 tile, b4d94fa top |
 | Four-state reset, `tck` held | no unknown control output | RTL and the routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the 7a001f1 build |
 | Tile clock insertion and skew | at most 350 ps, 100 ps | 252.1 to 288.7 ps, extracted; sign-off skew 40.2 ps | `scripts/check_clock_tree.tcl` and tile sign-off, 24ac895 |
-| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 520.8 to 601.3 ps, skew 80.5 ps, routed and extracted (insertion open); 510.0 to 587.1 ps, skew 77.1 ps after the ECO, which is not in the chain | `scripts/check_clock_tree.tcl`, ea94720; ECO at 38f7d62 |
-| Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.48% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 8a342a5 |
-| Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,300 flops, chains of 7,724 to 7,732, scan wire 3.72% routed; shift simulation of every chain passes on the routed netlists, against `doc/scan_chains.rst` | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 7a001f1 |
-| Flat timing across the hierarchy | no violation in four modes, SS and FF | setup +7.9 ps at SS, hold -2.0 ps at FF in func, capture and mbist; shift passes (open) | `scripts/flat_timing.sh`, ea94720 |
+| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 509.0 to 587.1 ps, skew 78.0 ps, routed and extracted | `scripts/check_clock_tree.tcl`, b4d94fa |
+| Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.47% routed (24ac895); shift simulation of every chain passes on the final netlist of 8a342a5 | `scripts/check_scan_chains.py`, `scripts/scan_shift.py` |
+| Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,301 or 1,302 flops, chains of 7,725 to 7,734, scan wire 4.18% routed (b4d94fa); shift simulation of every chain passes on the routed netlists of 7a001f1, against `doc/scan_chains.rst` of that build | `scripts/check_scan_chains.py`, `scripts/scan_shift.py` |
+| Flat timing across the hierarchy | no violation in four modes, SS and FF | setup -31.8 ps at SS and hold -18.7 ps at FF in func, capture and mbist; shift hold -14.3 ps at FF (open) | `scripts/flat_timing.sh`, b4d94fa |
+| Stream ports against the fabric's endpoints at 595 ps | 480 ps in and 430 ps out from the fabric's endpoints | input setup +129.9 ps at SS, output hold +183.2 ps at FF, func | `scripts/stream_ports.tcl`, b4d94fa (`runs/npu_top_build_b4d94fa.rst`) |
 | MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 7a001f1 |
 
 Figures are from the runs and commits named. SRAM timing and power rest on the typical-only fakeram
-views, so every figure that crosses a macro is an estimate. The tile's figures repeat exactly between
-its build at 8a342a5 and its build from an empty build folder at 9d273fe on a new machine, and no file
-that the tile's stages read has changed since 8a342a5. The top's routed figures are from
-`make npu_top-final` at 7a001f1 on the tile of 8a342a5, from its scan stage on, since its synthesis,
-floorplan and placement inputs had not changed then, except where a row names ea94720. Those rows
-come from `make npu_top-final` at ea94720, which redid the top from its clock stage on the synthesis,
-floorplan, placement and scan of 3df9b2d, and from sign-off's timing group and the project's scripts
-on it (`runs/npu_top_build_ea94720.rst`). The top has not yet been built from an empty folder to its
-final views in one run: the empty-folder build of 5a96e62 stopped at global route, and the build of
-3df9b2d ran every top stage from synthesis to the GDS with `make npu_top-final`. The ECO figures
-come from `make npu_top-eco` and `make npu_top-final` at 38f7d62 (final views from the ECO then) on the
-ea94720 route, and from the project's clock and share scripts on them (`runs/npu_top_eco_trunk.rst`).
+views, so every figure that crosses a macro is an estimate. The tile's figures come from its build at
+24ac895 on this machine, whose stages part from the 8a342a5 and 9d273fe builds at the global route's
+repair; no file that the tile's stages read has changed since 8a342a5. The top's routed figures come
+from `make npu_top-final` at b4d94fa, its first build from an empty folder to its GDS in one run, and
+from sign-off's timing and layout groups and the project's scripts on it, except where a row names
+7a001f1 (`runs/npu_top_signoff_7a001f1.rst`, the last full sign-off run). The flow at HEAD differs
+from b4d94fa in the top's back end only (the constraints read again once parasitics are in, 40ae750),
+so `make` reruns the top from its clock stage.
 
 ### Open
 
-The pending rows for slack, slew, chip clock and flat timing carry the figures of the top built at
-ea94720 (`runs/npu_top_build_ea94720.rst`), judged by sign-off's timing group and the project's clock
-and flat-timing scripts. The other top rows come from the full sign-off run of 7a001f1
+The pending rows for slack, slew, routing and flat timing carry the figures of the top built at
+b4d94fa (`runs/npu_top_build_b4d94fa.rst`). DRC was last run at 7a001f1
 (`runs/npu_top_signoff_7a001f1.rst`).
 
-- Chip clock: insertion 520.8 to 601.3 ps against 595 at ea94720, skew 80.5 ps. The northern side
-  buffer's net routed 7 to 10 ps slower than the southern one (21.6 um of M5, an M7 run broken into
-  short pieces), so tile 2's latest flop and row 2's latest registers end past the limit. The ECO's
-  trunk swap took it to 587.1 ps, but the ECO is not in the chain to the final views (below).
-- Top hold: -8.0 ps at FF on 15 endpoints at ea94720 (tile 5's drain outputs into row 1's right
-  drain-buffer entries). Flat timing gives -2.0 ps on 3 scan links into row 0's merge. Setup passes.
-  The ECO at 38f7d62 read -5.2 ps of hold at FF in the flow's final report, with the setup miss below.
-- Top slew: 5 pins over 0.32 ns at SS at ea94720 (worst 0.3972 ns).
+- Top setup: -28.4 ps at SS (-33.2 ps in shift) on the TAP's capture of row 0's fail flags
+  (`gen_row[0].u_status.fail[7]` to `u_tap.data_next[2]`, under the 1,000 ps crossing bound). Flat
+  timing also finds the row reset into `gen_row[1].u_status.above_retire[24]` at -21.0 ps.
+- Top hold: -15.9 ps at FF on 7 endpoints, from `scan_in` into the first flops of chains 1 and 7.
+  Flat timing adds `m_axis_tready` into the output registers (-6.7 ps), paths that the global-route
+  repair had sped up for its wrong stream offset.
+- Top slew: 5 pins over 0.32 ns at SS (worst 0.3905 ns).
+- The b4d94fa build's global-route repair read the stream offset as 278 ps. The fix (40ae750) has not
+  been run through the flow.
+- The clock stage's hold repair stopped after one pass (551 buffers, -16.9 ps), where the ea94720
+  build's took 4,041 buffers to +7.7 ps. The OpenROAD installed on this machine also parts from the
+  earlier one in the tile's global-route repair.
 - The repair at global route runs without buffer removal, since with it OpenROAD stops on GRT-0228
   (an edge usage that wraps below zero), also with the clock nets' non-default rules taken off.
-- Routing: 7 router markers at ea94720, 4 shorts on M4 to M6 at one point beside tile 2's spine edge
-  (152.8, 613.8 um) and 3 M3 spacing faults at the VSS via stacks in the spine.
-- LVS at ea94720: one short (`gen_row[3].u_broadcast.data[106]` to `net18266`) at those 4 markers.
-  Placement, power, grid and macros pass there. The routing, IR, clock and DRC checks have not judged
-  that build.
-- The top's route should have the machine to itself: it peaked at 38.4 GB at ea94720, and the fill
+- Routing: 3 router markers at b4d94fa, M3 spacing at VSS via stacks, two on the spine's centre line
+  and one at the south edge. Sign-off's routing check on b4d94fa judges those 3 and no
+  short or open.
+- The top's route should have the machine to itself: it peaked at 35.5 GB at b4d94fa, and the fill
   after it reached 46.6 GB at 3df9b2d.
-- `tck` clock slew was last judged by sign-off at 7a001f1 (105 clock pins over 60 ps). On the ea94720
-  final database, timed with TT Liberty and the SS parasitics, 14 `tck` pins are over 60 ps (worst
-  80.1 ps), all on one leaf whose buffer stands 52 um from its 14 TAP data registers at the end of
-  71 um of M3; the ECO's clock step moves such buffers, the clock stage does not yet. Sign-off's
-  clocks check passes on the ECO build of 38f7d62 (worst clock slew 51.6 ps), which is not in the chain.
-- Top cells: 61,933 routed at ea94720 against a ceiling of 30,000.
+- Top cells: 62,285 routed at b4d94fa against a ceiling of 30,000.
 - The ECO stage is a second full route and not in the chain to the final views. At 38f7d62 it left
   117 markers and a -74.4 ps setup path (reset between rows, slow slew-repair buffers on its data
   path); its 1,032 hold buffers, for a 10 ps margin, crowd the stream input at the south-edge ports.
-  Its first two runs stopped on DRT-1231 with the route stage's wires kept, and on 55 overlaps of
-  resized cells locked in place; both are fixed in the flow.
-- A short of `gen_row[3].u_broadcast.data[106]` to tile 2 or 3 comes back in every route: its guide
-  drops from M7 to M6 in the global-route cell that straddles the tiles' spine edge.
+- A short of `gen_row[3].u_broadcast.data[106]` to tile 2 or 3 came back in every route up to
+  ea94720, where its guide dropped from M7 to M6 in the global-route cell that straddles the tiles'
+  spine edge. The b4d94fa route does not have it, and its LVS passes.
+- The scan chain description, the scan shift and MBIST netlist runs, the four-state reset run on the
+  routed netlists and the hand-off package were not redone on the b4d94fa build.
 - Release 1.0 is not named: no commit has had `make signoff` run from an empty build folder to the
   end at both levels.
 
