@@ -86,16 +86,16 @@ In shift, ``clk`` and ``reg_clk`` must come from one tester clock, in phase.
 ``clk`` enters on the west edge at mid-height and runs east to the spine's centre, then to a buffer
 between the two rows on either side, which drives both rows' tile pins. Insertion at SS, routed and
 extracted, without the SDC's 5% derates, from ``scripts/check_clock_tree.tcl`` on the final databases
-of the top built at 67d4670 and the tile of the fbb99d4 build:
+of the top built at b4d94fa and the tile built at 24ac895:
 
 ======================================  ====================  ===========
 Segment                                 Measured (ps)         Limit (ps)
 ======================================  ====================  ===========
-``clk`` pin to the tile clock pins      310.2 to 324.5
-Tile clock pin to flop                  225.0 to 313.1        350
-``clk`` pin to flop through a tile      535.2 to 637.6        595
-``clk`` pin to the top's own registers  538.3 to 620.9        595
-Skew, root to flop                      102.3                 100
+``clk`` pin to the tile clock pins      293.0 to 295.5
+Tile clock pin to flop                  252.1 to 288.7        350
+``clk`` pin to flop through a tile      545.1 to 584.2        595
+``clk`` pin to the top's own registers  509.0 to 587.1        595
+Skew, root to flop                      78.0                  100
 ======================================  ====================  ===========
 
 The fabric's stream endpoints are balanced to the same root as the block's ``clk`` registers, at
