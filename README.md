@@ -58,7 +58,7 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   and left 117 router markers and a -74.4 ps setup path (`runs/npu_top_eco_trunk.rst`). It was not
   run on the b4d94fa build, and the final views come from the route stage.
 - Test and hand-off: the test protocol (`doc/test_protocol.rst`) and a chain description generated
-  from the final netlists (`doc/scan_chains.rst`, regenerated for the 7a001f1 build), which the scan
+  from the final netlists (`doc/scan_chains.rst`, regenerated for the b4d94fa build), which the scan
   shift and MBIST netlist runs read. `make handoff-package` and `make check-views` package and read
   back every view (14 of 14 on the 7a001f1 build, `runs/handoff.rst`).
 - Mutants: tile 93.3% and 95.0% (control), top 100% and 95.0% on the RTL of 19a634a with the bench of
@@ -89,8 +89,8 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
 | Four-state reset, `tck` held | no unknown control output | RTL and the routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the 7a001f1 build |
 | Tile clock insertion and skew | at most 350 ps, 100 ps | 252.1 to 288.7 ps, extracted; sign-off skew 40.2 ps | `scripts/check_clock_tree.tcl` and tile sign-off, 24ac895 |
 | Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 509.0 to 587.1 ps, skew 78.0 ps, routed and extracted | `scripts/check_clock_tree.tcl`, b4d94fa |
-| Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.47% routed (24ac895); shift simulation of every chain passes on the final netlist of 8a342a5 | `scripts/check_scan_chains.py`, `scripts/scan_shift.py` |
-| Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,301 or 1,302 flops, chains of 7,725 to 7,734, scan wire 4.18% routed (b4d94fa); shift simulation of every chain passes on the routed netlists of 7a001f1, against `doc/scan_chains.rst` of that build | `scripts/check_scan_chains.py`, `scripts/scan_shift.py` |
+| Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.47% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 24ac895 |
+| Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,301 or 1,302 flops, chains of 7,725 to 7,734, scan wire 4.18% routed; shift simulation of every chain passes on the routed netlists, against `doc/scan_chains.rst` | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, b4d94fa |
 | Flat timing across the hierarchy | no violation in four modes, SS and FF | setup -31.8 ps at SS and hold -18.7 ps at FF in func, capture and mbist; shift hold -14.3 ps at FF (open) | `scripts/flat_timing.sh`, b4d94fa |
 | Stream ports against the fabric's endpoints at 595 ps | 480 ps in and 430 ps out from the fabric's endpoints | input setup +129.9 ps at SS, output hold +183.2 ps at FF, func | `scripts/stream_ports.tcl`, b4d94fa (`runs/npu_top_build_b4d94fa.rst`) |
 | MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 7a001f1 |
@@ -137,8 +137,8 @@ b4d94fa (`runs/npu_top_build_b4d94fa.rst`). DRC was last run at 7a001f1
 - A short of `gen_row[3].u_broadcast.data[106]` to tile 2 or 3 came back in every route up to
   ea94720, where its guide dropped from M7 to M6 in the global-route cell that straddles the tiles'
   spine edge. The b4d94fa route does not have it, and its LVS passes.
-- The scan chain description, the scan shift and MBIST netlist runs, the four-state reset run on the
-  routed netlists and the hand-off package were not redone on the b4d94fa build.
+- The MBIST netlist run, the four-state reset run on the routed netlists and the hand-off package were
+  not redone on the b4d94fa build. Its chain description and scan shift run were.
 - Release 1.0 is not named: no commit has had `make signoff` run from an empty build folder to the
   end at both levels.
 
