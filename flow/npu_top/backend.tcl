@@ -11,9 +11,8 @@ set hold_margin 10
 
 # ROUTING LAYERS
 # M1 carries the rails and cell pins only, M8 and M9 the supply mesh. Over the tiles only M7 is free.
-# Clock nets take M6 and M7 only. From M4 up, the router laid the trunk on M4 and M5, whose
-# resistance is 1.6 times M6's, and the 230 um wire from the spine centre to each side buffer took
-# 79 ps (runs/npu_top_clock.rst).
+# Clock nets take M6 and M7 only, since M4 and M5 have 1.6 times M6's resistance and the trunk's
+# longest wires run 230 um.
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M6
@@ -26,26 +25,20 @@ set route_threads 8
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ELECTRICAL REPAIR
-# Slew and load limits are kept short of the Liberty limits at global route, since long nets come
-# out of extraction slower than their estimate (runs/npu_top_correlation.rst). At a 20% slew margin,
-# 237 pins ended over 0.32 ns extracted, most at the end of 160 to 200 um nets on M5 driven by a
-# BUFx3, which the repair at global route had left alone (runs/npu_top_signoff_00ae88e.rst).
+# Slew and load limits are kept short of the Liberty limits at global route, because long nets come
+# out of extraction slower than their estimate.
 set slew_margin 45
 set cap_margin 20
 
 # PARASITIC ESTIMATES
-# Global-route estimates against the extracted routed top (runs/npu_top_correlation.rst): wire
-# capacitance agreed within 5% in sum, but on nets over 15 fF the extracted wire delay was 1.21 times
-# the estimate in sum and up to twice it on single nets, so the
-# global-route estimate's resistance is scaled by 1.25.
+# The global-route estimate's resistance is scaled by 1.25, because on nets over 15 fF the extracted
+# wire delay is 1.21 times the estimate in sum.
 set wire_resistance_scale 1.25
 
 # MIRRORING
-# The clock stage leaves every cell in its row's orientation. detailed_placement in the global-route
-# stage turned the cells that optimize_mirroring had mirrored back, 24,475 of 81,269 with 1,098 clock
-# buffers, after the global route, so their nets were routed again incrementally around the repair's
-# new nets. The clock net from the spine's centre to the northern trunk went from M7 to 118 um of M5,
-# and the northern tile pins ended 38 ps after the southern ones (runs/npu_top_trunk_route.rst).
+# The clock stage leaves every cell in its row's orientation. The global-route stage's legalization
+# turns mirrored cells back after the global route, and the incremental route of their nets can push
+# the clock trunk down from M7 to M5.
 if {[info commands stock_optimize_mirroring] eq ""} {
   rename optimize_mirroring stock_optimize_mirroring
 }
@@ -54,12 +47,8 @@ proc optimize_mirroring {args} {
 }
 
 # REPAIR ON GLOBAL ROUTES
-# The setup repair on global-route parasitics stopped in its first pass on GRT-0228, an edge usage
-# that had wrapped below zero in the router's incremental update of the nets a move changes
-# (runs/npu_top_build_5a96e62.rst). Without its buffer-removal moves the same repair ran through, so
-# they are left out whenever the parasitics come from the global routes. The clock nets' non-default
-# rules are not the cause: with the rules taken off every net for the whole global-route stage, the
-# repair with buffer removal stopped on GRT-0228 again (runs/npu_top_build_19a634a.rst).
+# Buffer removal is left out while the parasitics come from global routes, because its moves stop
+# the setup repair on GRT-0228 (an edge usage that wraps below zero in the incremental route).
 if {[info commands stock_repair_timing] eq ""} {
   rename estimate_parasitics stock_estimate_parasitics
   rename repair_timing stock_repair_timing
@@ -74,12 +63,8 @@ proc estimate_parasitics {args} {
 }
 
 # CONSTRAINTS ON PARASITICS
-# The stream budgets are offset by the distance from the registers' mean clock arrival to the fabric's
-# endpoints, taken when the constraints are read. The global-route and ECO stages read them before
-# any parasitics, when the tree has no wire delay: at b4d94fa the global-route stage read a mean of
-# 317 ps at SS and offset the stream budgets by 278 ps, where the same database gives 108 ps on its
-# global routes, and its repair chased those budgets (runs/npu_top_build_b4d94fa.rst). The
-# constraints are read again once the first global-route estimate or a SPEF is in.
+# The stream budgets count from the registers' mean clock arrival when the constraints are read, so
+# they are read again once a global-route estimate or a SPEF gives the tree its wire delay.
 proc constraints_on_parasitics {} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built || ![info exists ::sdc_files]} {
     return
@@ -97,11 +82,29 @@ proc read_spef {args} {
   constraints_on_parasitics
 }
 
+# HOLD REPAIR
+# The hold repair ends on a pass that inserts nothing, while a new call on the same database goes on,
+# so it is called again for as long as each call improves the worst hold slack.
+set hold_repair_calls 5
+
 proc repair_timing {args} {
   if {[info exists ::route_parasitics] && $::route_parasitics} {
     lappend args -skip_buffer_removal
   }
-  stock_repair_timing {*}$args
+  if {"-hold" ni $args} {
+    stock_repair_timing {*}$args
+    return
+  }
+  set margin [lindex $args [expr {[lsearch -exact $args -hold_margin] + 1}]]
+  for {set call 1} {$call <= $::hold_repair_calls} {incr call} {
+    set before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    stock_repair_timing {*}$args -verbose
+    set after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "hold repair call %d: worst hold slack %.1f to %.1f ps" $call $before $after]
+    if {$after >= $margin || $after < $before + 0.1} {
+      break
+    }
+  }
 }
 
 # DETAILED ROUTE ITERATIONS
