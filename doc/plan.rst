@@ -469,10 +469,8 @@ difference.
   100 um is then cut into groups of at most 60 um, each with a copy of its driver fed through a
   repeater every 60 um. One ``tck`` leaf had driven the TAP's registers in the south band from the
   spine, 383 um away, at 485 ps of slew.
-- Each side's trunk repeater and side buffer are SLVT BUFx24. With LVT buffers there the ea94720
-  build reached 601.3 ps root to flop. The same swap, made by ECO on its routed database, took the
-  northern tile leaves from 310 to 314 ps to 295 to 298 ps without derates and the chip's insertion
-  to 587.1 ps (``runs/npu_top_eco_trunk.rst``).
+- Each side's trunk repeater and side buffer are SLVT BUFx24, because with LVT buffers there the
+  chip's insertion comes out above 595 ps.
 - A ``tck`` or ``reg_clk`` leaf buffer that stands more than 20 um from its registers' centre is moved
   to that centre. One ``tck`` leaf had stood 52 um from the TAP's data registers, with 80 ps of clock
   slew at TT.
