@@ -62,6 +62,9 @@ Top, fabric stream budget  placement        -102.1    -14,515   -7.9      n/a   
 Top, fabric stream budget  clock tree       +6.3      0         -16.0     n/a         n/a        n/a         b4d94fa
 Top, fabric stream budget  global route     -127.2    -7,456    -48.7     0           n/a        265,006     b4d94fa
 Top, fabric stream budget  detailed route   -109.7    -7,130    -67.5     0           3          265,006     b4d94fa
+Top, offset on parasitics  clock tree       +6.3      0         +7.7      n/a         n/a        264,240     3f56f2c
+Top, offset on parasitics  global route     -73.2     -74       +6.4      0           n/a        264,956     3f56f2c
+Top, offset on parasitics  detailed route   -94.7     n/a       -3.8      0           3          264,956     3f56f2c
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -112,3 +115,7 @@ The fabric-stream-budget rows are ``make npu_top-final`` at b4d94fa from an empt
 tile of 24ac895. Its global-route and final stages read the stream offset without parasitics (278 ps
 where the extracted tree gives 41 to 57 ps), so their figures are against those budgets
 (``runs/npu_top_build_b4d94fa.rst``).
+The offset-on-parasitics rows are ``make npu_top-final`` at 3f56f2c from the clock stage, on the
+tile of 24ac895, with the constraints read again on parasitics and the hold repair called again while
+it improves. The final stage's own report still reads the stream offset without parasitics, so the
+routed row gives sign-off's worst setup at SS and hold at FF instead (``runs/npu_top_build_3f56f2c.rst``).
