@@ -7,7 +7,7 @@ design is eight hardened tiles (`npu_tile`, 8 lanes, 16 activation banks and 4 w
 each, 160 SRAM macros in all) and a top level (`npu_top`) with the 512-bit broadcast, the drain and
 requantization, the register port, the TAP and the MBIST controller.
 
-![Routed top with its eight tiles, b4d94fa](runs/npu_top_routed_b4d94fa.png)
+![Routed top with its eight tiles, 3f56f2c](runs/npu_top_routed_3f56f2c.png)
 
 The specification is in `doc/plan.rst`, what is seen at the ports and registers in
 `doc/interface.rst`, the review of the plan in `doc/design_review.rst`, and the views, clocks, power
@@ -26,40 +26,33 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   8a342a5 and 9d273fe builds up to the clock tree and part from them at the global route's repair,
   which repeats on this machine. Those two builds gave setup +23.8 ps and hold +9.7 ps
   (`runs/npu_tile_signoff_8a342a5.rst`, `runs/npu_tile_signoff_9d273fe.rst`).
-- The last top judged by a full sign-off run is the one built by `make npu_top-final` at 7a001f1 on
-  that tile (`runs/npu_top_signoff_7a001f1.rst`). That run with `--record` passes DRC (672
-  windows), LVS, IR, levels and the function checks, and misses slack (setup -11.5 ps on 5 endpoints,
-  hold -10.5 ps at FF), slew on 9 pins, `tck` clock slew and routing (2 judged M3 spacing faults at
-  the VSS via stacks on the spine's centre line). Its figures are in `runs/signoff.csv`. Chip clock
-  skew is 80.1 ps and passes; insertion is 609.6 ps against 595.
-- The top was built by `make npu_top-final` from an empty build folder at b4d94fa, from its synthesis
-  to its GDS in one run, on the tile of 24ac895 (`runs/npu_top_build_b4d94fa.rst`). Against the
-  ea94720 build (`runs/npu_top_build_ea94720.rst`), its stream budgets count from the fabric's
-  endpoints at 595 ps (the plan, Clocks and crossings), each side's trunk repeater and side buffer
-  are SLVT BUFx24, and the clock stage moves `tck` and `reg_clk` leaf buffers that stand over 20 um
-  from their registers to them. The chip's clock runs 509.0 to 587.1 ps from the pin with 78.0 ps of
-  skew, inside the 595 ps limit in the chain for the first time. Sign-off's clocks check passes
-  (clock slew 43.4 ps at TT), and LVS, placement, macros, grid, power and IR pass.
-- Sign-off's timing group on that build misses setup at SS by 28.4 ps (33.2 ps in shift) on the TAP's
-  capture of row 0's fail flags, hold at FF by 15.9 ps on 7 endpoints from `scan_in` into the first
-  flop of chain 1, and slew on 5 pins. Flat timing reads -31.8 ps and -18.7 ps. The router left 3
-  markers, all M3 spacing at VSS via stacks.
-- That build's global-route stage read its constraints before any parasitics, so the stream offset
-  came out at 278 ps (107.7 ps on its global routes), and the repair chased those budgets: it sped up
-  the `m_axis_tready` paths and gave each stream output a chain of hold buffers. The stream checks
-  pass at sign-off on it, counted from the fabric's endpoints (input setup +129.9 ps at SS, output
-  hold +183.2 ps at FF). From 40ae750 the top's back end reads its constraints again once parasitics
-  are in. That reruns the top from its clock stage, which has not been done yet.
-- The repair at global route still needs `-skip_buffer_removal`: with the clock nets' non-default
-  rules taken off, the repair with buffer removal stopped on GRT-0228 again at its first move.
+- The top was laid out by `make npu_top-final` at 3f56f2c, from its clock stage on, on the tile of
+  24ac895 (`runs/npu_top_build_3f56f2c.rst`). Its synthesis, floorplan, placement and scan stages are
+  those of the b4d94fa build, which ran from an empty build folder (`runs/npu_top_build_b4d94fa.rst`).
+  The top's back end reads its constraints again once a global-route estimate or a SPEF is in, so the
+  stream budgets count from a tree with its wire delay, and it calls the hold repair again while each
+  call improves.
+- A full sign-off run with `--record` on that layout passes DRC, LVS, IR (see the table), power,
+  placement, macros, grid, crossings, bench, coverage, mutants, equiv and gatesim. It misses slack,
+  slew and the `rtl` check. Setup at SS misses by 94.7 ps in func, capture and mbist on the path from
+  the `scan_in[7]` port into the first flop of chain 7, about 880 um of wire that the router laid on
+  M2, M3 and M5, and by 11.6 ps in shift on the TAP's capture of row 0's fail flags. Hold at FF misses
+  by 3.8 ps on 6 endpoints. Five pins are over the slew limit, the worst on the same `scan_in[7]` wire.
+  The router's 3 M3 spacing markers stay open. The verdict was SIGNOFF FAIL, since `rtl` had no
+  pending row at the time; the row is now listed.
+- The `rtl` check pairs registers by name, and the synthesized netlist names the requantizer's
+  `partial_1` array as two words of 112 bits where the check's reading of the RTL has four of 56, so
+  92 registers differ. `equiv` and `gatesim` pass on the same netlists.
+- The chip's clock runs 507.1 to 590.7 ps from the pin with 83.5 ps of skew. Every stream check passes
+  against the fabric's endpoints at SS and FF, the input hold at FF again (+2.0 ps).
 - The ECO stage (`make npu_top-eco`, by hand) repairs on the extracted parasitics and routes the top a
-  second time in full. It ran at 38f7d62 on the ea94720 route with a clock step of the top's own
-  (`flow/npu_top/eco_clock.tcl`, the SLVT trunk swap and leaf move that the clock stage now makes),
-  and left 117 router markers and a -74.4 ps setup path (`runs/npu_top_eco_trunk.rst`). It was not
-  run on the b4d94fa build, and the final views come from the route stage.
+  second time in full. Its clock step (`flow/npu_top/eco_clock.tcl`) swaps the trunk buffers to SLVT
+  and moves far leaf buffers, which the clock stage now does itself. Both ran at 38f7d62 on the
+  ea94720 route (`runs/npu_top_eco_trunk.rst`), left 117 router markers and a -74.4 ps setup path,
+  and were not run since. The final views come from the route stage.
 - Test and hand-off: the test protocol (`doc/test_protocol.rst`) and a chain description generated
-  from the final netlists (`doc/scan_chains.rst`, regenerated for the b4d94fa build), which the scan
-  shift and MBIST netlist runs read. `make handoff-package` and `make check-views` package and read
+  from the final netlists (`doc/scan_chains.rst`, the same from the b4d94fa and 3f56f2c netlists),
+  which the scan shift and MBIST netlist runs read. `make handoff-package` and `make check-views` package and read
   back every view (14 of 14 on the 7a001f1 build, `runs/handoff.rst`).
 - Mutants: tile 93.3% and 95.0% (control), top 100% and 95.0% on the RTL of 19a634a with the bench of
   53cbf61, whose drain-share test (in the `drain_stress` run since d4cb01c) checks each tile's
@@ -71,74 +64,73 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
 | Throughput, lowest tile between fills | at least 5.6 entries a cycle | 6.151 | tile sign-off bench, 358e1fd |
 | Throughput per lane | at least 0.7 | 0.769 | tile sign-off bench, 358e1fd |
 | Activation latency from request | at most 5 cycles | 5 cycles (C0 to C4) | tile RTL, `doc/plan.rst` |
-| Bench runs on the RTL | all pass | every bench item passes, 15 at the tile and 17 at the top | tile sign-off, 24ac895; top bench run on d4cb01c |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | tile sign-off, 24ac895; top sign-off, 7a001f1 |
-| Coverage, lines and branches | at least 90% | tile 99.4%, 99.3%; top 99.8%, 99.8% | tile sign-off, 24ac895; top function run on the RTL of 19a634a |
-| Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 95.0% with the tile bench of its own (90.0% by the design bench alone); top 100%, 95.0% | tile mutants run of 0284af2 (`runs/mutant_survivors.rst`); top function run on d4cb01c |
+| Bench runs on the RTL | all pass | every bench item passes, 15 at the tile and 17 at the top | tile sign-off, 24ac895; top sign-off, 3f56f2c |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 at each level | tile sign-off, 24ac895; top sign-off, 3f56f2c |
+| Coverage, lines and branches | at least 90% | tile 99.4%, 99.3%; top 99.8%, 99.8% | tile sign-off, 24ac895; top sign-off, 3f56f2c |
+| Mutants caught, all and control | at least 85%, 70% | tile 93.3%, 95.0% with the tile bench of its own (90.0% by the design bench alone); top 100%, 95.0% | tile mutants run of 0284af2 (`runs/mutant_survivors.rst`); top sign-off, 3f56f2c |
 | Tile cells | estimate 25,000, ceiling 50,000 | 27,290 synthesized, 37,513 routed | tile sign-off, 24ac895 |
-| Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,375 synthesized, 62,285 routed, over the ceiling after 9,546 hold buffers and the slew and timing repair (open) | final stage, b4d94fa |
+| Top cells | estimate 15,000, ceiling 30,000 (45,000 synthesized) | 41,375 synthesized, 61,772 routed, over the ceiling after the hold, slew and timing repair (open) | final stage, 3f56f2c |
 | Tile outline and utilization | 1:1.5 at 52% | 145.8 x 218.7 um, 51.7% placed, 55% routed | `scripts/check_utilization.py`, final stage, 8a342a5 |
 | Tile setup, SS, extracted, 5% OCV | no violation in four modes | +23.2 ps | tile sign-off, 24ac895 |
 | Tile hold, FF, extracted | no violation in four modes | +5.2 ps | tile sign-off, 24ac895 |
-| Top setup, SS, extracted, 5% OCV | no violation in four modes | -28.4 ps (func, capture, mbist) and -33.2 ps (shift) on the TAP's capture of row 0's fail flags (open) | top sign-off timing group, b4d94fa |
-| Top hold, extracted | no violation in four modes | -15.9 ps at FF on 7 endpoints in every mode, `scan_in` into chain 1's first flop; +3.2 ps at TT (open) | top sign-off timing group, b4d94fa |
+| Top setup, SS, extracted, 5% OCV | no violation in four modes | -94.7 ps (func, capture, mbist) from `scan_in[7]` into chain 7's first flop, -11.6 ps (shift) on the TAP's capture of row 0's fail flags (open) | top sign-off, 3f56f2c |
+| Top hold, extracted | no violation in four modes | -3.8 ps at FF on 6 endpoints in every mode, tile 1's drain output into row 1's merge buffer; +3.5 ps at TT (open) | top sign-off, 3f56f2c |
 | Tile slew, clock slew | Liberty's and 60 ps | clock 42.4 ps, no slew miss | tile sign-off, 24ac895 |
-| DRC, LVS | clean | tile clean; top LVS clean; top DRC clean on 672 of 3,360 windows at 7a001f1, not run since | tile sign-off, 24ac895; top layout checks, b4d94fa |
-| Static IR drop | tile 0.4%, top 2.0% | tile 0.28%; top 1.51% on VDD, 1.54% on VSS | tile sign-off, 24ac895; top layout checks, b4d94fa |
-| SLVT share | at most 35% | tile 8.7%; top 8.9% of its own cells, 8.8% of the chip | `scripts/check_vt_share.py`, 24ac895 tile, b4d94fa top |
-| Four-state reset, `tck` held | no unknown control output | RTL and the routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of the 7a001f1 build |
+| DRC, LVS | clean | tile clean; top clean (DRC on 672 of 3,360 windows) | tile sign-off, 24ac895; top sign-off, 3f56f2c |
+| Static IR drop | tile 0.4%, top 2.0% | tile 0.28%; top 1.51% on VDD, 1.54% on VSS | tile sign-off, 24ac895; top sign-off, 3f56f2c |
+| SLVT share | at most 35% | tile 8.7%; top 6.5% of its own cells, 8.4% of the chip | `scripts/check_vt_share.py`, 24ac895 tile, 3f56f2c top |
+| Four-state reset, `tck` held | no unknown control output | RTL and the routed netlists pass | `scripts/reset_xcheck.sh`, RTL at 70b3415, routed netlists of 3f56f2c |
 | Tile clock insertion and skew | at most 350 ps, 100 ps | 252.1 to 288.7 ps, extracted; sign-off skew 40.2 ps | `scripts/check_clock_tree.tcl` and tile sign-off, 24ac895 |
-| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 509.0 to 587.1 ps, skew 78.0 ps, routed and extracted | `scripts/check_clock_tree.tcl`, b4d94fa |
+| Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 507.1 to 590.7 ps, skew 83.5 ps, routed and extracted | `scripts/check_clock_tree.tcl`, 3f56f2c |
 | Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.47% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 24ac895 |
-| Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,301 or 1,302 flops, chains of 7,725 to 7,734, scan wire 4.18% routed; shift simulation of every chain passes on the routed netlists, against `doc/scan_chains.rst` | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, b4d94fa |
-| Flat timing across the hierarchy | no violation in four modes, SS and FF | setup -31.8 ps at SS and hold -18.7 ps at FF in func, capture and mbist; shift hold -14.3 ps at FF (open) | `scripts/flat_timing.sh`, b4d94fa |
-| Stream ports against the fabric's endpoints at 595 ps | 480 ps in and 430 ps out from the fabric's endpoints | input setup +129.9 ps at SS, output hold +183.2 ps at FF, func | `scripts/stream_ports.tcl`, b4d94fa (`runs/npu_top_build_b4d94fa.rst`) |
-| MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 7a001f1 |
+| Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,301 or 1,302 flops, chains of 7,725 to 7,734, scan wire 4.18% routed; shift simulation of every chain passes on the routed netlists, against `doc/scan_chains.rst` | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 3f56f2c |
+| Flat timing across the hierarchy | no violation in four modes, SS and FF | setup -95.9 ps at SS in func, capture and mbist; hold -3.5 ps at FF in every mode (open) | `scripts/flat_timing.sh`, 3f56f2c |
+| Stream ports against the fabric's endpoints at 595 ps | 480 ps in and 430 ps out from the fabric's endpoints | input setup +56.3 ps at SS, output hold +63.5 ps at FF, input hold +2.0 ps at FF, func | `scripts/stream_ports.tcl`, 3f56f2c (`runs/npu_top_build_3f56f2c.rst`) |
+| MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 3f56f2c |
 
 Figures are from the runs and commits named. SRAM timing and power rest on the typical-only fakeram
 views, so every figure that crosses a macro is an estimate. The tile's figures come from its build at
 24ac895 on this machine, whose stages part from the 8a342a5 and 9d273fe builds at the global route's
 repair; no file that the tile's stages read has changed since 8a342a5. The top's routed figures come
-from `make npu_top-final` at b4d94fa, its first build from an empty folder to its GDS in one run, and
-from sign-off's timing and layout groups and the project's scripts on it, except where a row names
-7a001f1 (`runs/npu_top_signoff_7a001f1.rst`, the last full sign-off run). The flow at HEAD differs
-from b4d94fa in the top's back end only (the constraints read again once parasitics are in, 40ae750),
-so `make` reruns the top from its clock stage.
+from `make npu_top-final` at 3f56f2c, laid out from its clock stage on the b4d94fa build's scan stage,
+from the full sign-off run with `--record` on it and from the project's scripts on it
+(`runs/npu_top_build_3f56f2c.rst`). Later commits change documents only.
 
 ### Open
 
-The pending rows for slack, slew, routing and flat timing carry the figures of the top built at
-b4d94fa (`runs/npu_top_build_b4d94fa.rst`). DRC was last run at 7a001f1
-(`runs/npu_top_signoff_7a001f1.rst`).
+The pending rows carry the figures of the top laid out at 3f56f2c.
 
-- Top setup: -28.4 ps at SS (-33.2 ps in shift) on the TAP's capture of row 0's fail flags
-  (`gen_row[0].u_status.fail[7]` to `u_tap.data_next[2]`, under the 1,000 ps crossing bound). Flat
-  timing also finds the row reset into `gen_row[1].u_status.above_retire[24]` at -21.0 ps.
-- Top hold: -15.9 ps at FF on 7 endpoints, from `scan_in` into the first flops of chains 1 and 7.
-  Flat timing adds `m_axis_tready` into the output registers (-6.7 ps), paths that the global-route
-  repair had sped up for its wrong stream offset.
-- Top slew: 5 pins over 0.32 ns at SS (worst 0.3905 ns).
-- The b4d94fa build's global-route repair read the stream offset as 278 ps. The fix (40ae750) has not
-  been run through the flow.
-- The clock stage's hold repair stopped after one pass (551 buffers, -16.9 ps), where the ea94720
-  build's took 4,041 buffers to +7.7 ps. The OpenROAD installed on this machine also parts from the
-  earlier one in the tile's global-route repair.
+- Top setup: -94.7 ps at SS in func, capture and mbist from the `scan_in[7]` port into chain 7's
+  first flop (`gen_row[2].u_merge.above_data[94]`, scan input). The 880 um wire is repeated by nine
+  BUFx16f and routed on M2, M3 and M5. The global-route stage's repair left it at +9.1 ps on its own
+  estimate, and the stage's report after the incremental route read -73.2 ps. The flow has no repair
+  after that incremental route, and none on extracted parasitics in the chain. At b4d94fa the same
+  path passed by 109.4 ps.
+- Top setup: the TAP's capture of row 0's fail flags misses by 7.0 ps in func and 11.6 ps in shift
+  (`gen_row[0].u_status.fail[7]` to `u_tap.data_next[2]`, under the 1,000 ps crossing bound).
+- Top hold: -3.8 ps at FF on 6 endpoints in every mode (tile 1's `drain_data[87]` into row 1's merge
+  left buffer). Flat timing reads -3.5 ps on row 0's status registers.
+- Top slew: 5 pins over 0.32 ns at SS, the worst `wire21380/A` at 0.435 ns on the `scan_in[7]` wire.
+- Register matching with the RTL (`rtl`): the synthesized netlist names the requantizer's
+  `partial_1` as two words of 112 bits where sign-off's reading of the RTL has four of 56, so 92
+  registers paired by name differ. `equiv` and `gatesim` pass. The synthesis is the b4d94fa build's
+  on this machine, and the 7a001f1 synthesis on the earlier machine passed the check.
+- Routing: the router left 3 M3 spacing markers at VSS via stacks (165.8, 935.8 um; 208.9, 15.1 um;
+  176.6, 732.2 um), two of them where b4d94fa had its own.
+- The final stage's own report reads the constraints before the SPEF, since its script is shared
+  with the signed-off tile, so it takes the stream offset as 278 ps and reports -178.0 ps of setup and
+  -181.9 ps of hold on the stream ports. Sign-off and the project's scripts read the SPEF first.
+- The tile pins spread over 16.3 ps (285.7 to 302.0 ps), against 2.5 ps at b4d94fa.
 - The repair at global route runs without buffer removal, since with it OpenROAD stops on GRT-0228
   (an edge usage that wraps below zero), also with the clock nets' non-default rules taken off.
-- Routing: 3 router markers at b4d94fa, M3 spacing at VSS via stacks, two on the spine's centre line
-  and one at the south edge. Sign-off's routing check on b4d94fa judges those 3 and no
-  short or open.
-- The top's route should have the machine to itself: it peaked at 35.5 GB at b4d94fa, and the fill
+- The top's route should have the machine to itself: it peaked at 39.8 GB at 3f56f2c, and the fill
   after it reached 46.6 GB at 3df9b2d.
-- Top cells: 62,285 routed at b4d94fa against a ceiling of 30,000.
+- Top cells: 61,772 routed against a ceiling of 30,000.
 - The ECO stage is a second full route and not in the chain to the final views. At 38f7d62 it left
   117 markers and a -74.4 ps setup path (reset between rows, slow slew-repair buffers on its data
   path); its 1,032 hold buffers, for a 10 ps margin, crowd the stream input at the south-edge ports.
-- A short of `gen_row[3].u_broadcast.data[106]` to tile 2 or 3 came back in every route up to
-  ea94720, where its guide dropped from M7 to M6 in the global-route cell that straddles the tiles'
-  spine edge. The b4d94fa route does not have it, and its LVS passes.
-- The MBIST netlist run, the four-state reset run on the routed netlists and the hand-off package were
-  not redone on the b4d94fa build. Its chain description and scan shift run were.
+- The hand-off package was not redone on the 3f56f2c layout. The chain description, the scan shift
+  run, the MBIST netlist run and the four-state reset run on the routed netlists were.
 - Release 1.0 is not named: no commit has had `make signoff` run from an empty build folder to the
   end at both levels.
 
