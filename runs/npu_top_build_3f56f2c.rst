@@ -128,7 +128,8 @@ The verdict line::
   SIGNOFF FAIL npu_top (not signed off): 25 passed; failed: rtl; open: routing, slack, electrical;
     not applicable: frozen, antenna, rebuilt, faults, record
 
-``rtl`` had no pending row, and one is now listed. Routing judges the router's 3 markers, M3 spacing
+``rtl`` had no pending row. One is now listed, and ``signoff run --only rtl`` then reads the same
+miss as open. Routing judges the router's 3 markers, M3 spacing
 between VSS via stacks and signal wires at (165.8, 935.8), (176.6, 732.2) and (208.9, 15.1) um; the
 last two are where b4d94fa had two of its three. IR is 1.51% on VDD and 1.54% on VSS, power 518.3 mW,
 coverage 99.8% of lines and branches and mutants 100% and 95.0%. The run took 113 minutes at -j 12
