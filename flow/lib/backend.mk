@@ -51,25 +51,43 @@ build/$(1)/7_route.odb: build/$(1)/7_route.inputs
 	  || (tail -20 build/$(1)/logs/7_route.log | cut -c1-400; exit 1)
 	@grep -E '^(drc|wire|design)' build/$(1)/7_route.rpt
 
-# ECO on the extracted routed block: slew, setup and hold repaired on the extracted parasitics, then a
-# second detailed route, since the router reads no wires from the database, and fill. Extraction runs
-# in a session of its own, since it drops the router's patches from the database. A block whose
+# ECO on the extracted routed block in two passes. The first repairs slew, setup and hold on the
+# route's extraction, drops every wire and routes the block again. The second extracts that route and,
+# where it still shows a miss, repairs again and routes the changed nets only. Extraction runs in a
+# session of its own, since it drops the router's patches from the database. A block whose
 # $(1)_final_from is 8_eco takes its final views from the ECO; the default is the route stage.
-# $(1)_eco_hook names a script whose eco_clock adjusts the clock tree before the repair.
+# $(1)_eco_hook names a script whose eco_clock adjusts the clock tree before the first repair.
 build/$(1)/7_route.spef: build/$(1)/7_route.odb flow/lib/extract.tcl
-	$$($(1)_backend_env) $(OPENROAD_RUN) flow/lib/extract.tcl > build/$(1)/logs/7_extract.log 2>&1 \
+	$$($(1)_backend_env) EXTRACT_STAGE=7_route $(OPENROAD_RUN) flow/lib/extract.tcl > build/$(1)/logs/7_extract.log 2>&1 \
 	  || (tail -20 build/$(1)/logs/7_extract.log | cut -c1-400; exit 1)
 
 build/$(1)/8_eco.inputs: build/$(1)/7_route.odb build/$(1)/7_route.spef FORCE
 	@$(STAMP) $$@ "$(TOOLS)" "$(FLOW_HOME)" -- build/$(1)/7_route.odb build/$(1)/7_route.spef \
 	  $$($(1)_flow_sdc) $$($(1)_sdc) $$($(1)_common) $$($(1)_backend) flow/lib/eco.tcl flow/lib/eco_route.tcl \
-	  $$($(1)_eco_hook)
+	  flow/lib/extract.tcl $$($(1)_eco_hook)
 
 build/$(1)/8_eco.odb: build/$(1)/8_eco.inputs
-	$$($(1)_backend_env) ECO_HOOK=$$($(1)_eco_hook) $(OPENROAD_RUN) flow/lib/eco.tcl > build/$(1)/logs/8_eco.log 2>&1 \
+	$$($(1)_backend_env) ECO_HOOK=$$($(1)_eco_hook) ECO_FROM=7_route ECO_WIRES=drop ECO_OUT=8_eco.repaired \
+	  $(OPENROAD_RUN) flow/lib/eco.tcl > build/$(1)/logs/8_eco.log 2>&1 \
 	  || (tail -20 build/$(1)/logs/8_eco.log | cut -c1-400; exit 1)
-	$$($(1)_backend_env) $(OPENROAD_RUN) flow/lib/eco_route.tcl > build/$(1)/logs/8_eco_route.log 2>&1 \
+	$$($(1)_backend_env) ECO_IN=8_eco.repaired ECO_WIRES=drop ECO_STAGE=8_eco.routed \
+	  $(OPENROAD_RUN) flow/lib/eco_route.tcl > build/$(1)/logs/8_eco_route.log 2>&1 \
 	  || (tail -20 build/$(1)/logs/8_eco_route.log | cut -c1-400; exit 1)
+	@grep -E '^(eco|drc)' build/$(1)/8_eco.routed.rpt
+	$$($(1)_backend_env) EXTRACT_STAGE=8_eco.routed $(OPENROAD_RUN) flow/lib/extract.tcl \
+	  > build/$(1)/logs/8_eco_extract.log 2>&1 || (tail -20 build/$(1)/logs/8_eco_extract.log | cut -c1-400; exit 1)
+	$$($(1)_backend_env) ECO_FROM=8_eco.routed ECO_WIRES=keep ECO_OUT=8_eco.touched \
+	  $(OPENROAD_RUN) flow/lib/eco.tcl > build/$(1)/logs/8_eco_second.log 2>&1 \
+	  || (tail -20 build/$(1)/logs/8_eco_second.log | cut -c1-400; exit 1)
+	@grep -E '^eco' build/$(1)/8_eco.touched.rpt
+	if [ -f build/$(1)/8_eco.touched.odb ]; then \
+	  $$($(1)_backend_env) ECO_IN=8_eco.touched ECO_WIRES=keep ECO_STAGE=8_eco \
+	    $(OPENROAD_RUN) flow/lib/eco_route.tcl > build/$(1)/logs/8_eco_second_route.log 2>&1 \
+	    || (tail -20 build/$(1)/logs/8_eco_second_route.log | cut -c1-400; exit 1); \
+	else \
+	  cp build/$(1)/8_eco.routed.sdc build/$(1)/8_eco.sdc && cp build/$(1)/8_eco.touched.rpt build/$(1)/8_eco.rpt \
+	    && cp build/$(1)/8_eco.routed.odb build/$(1)/8_eco.odb; \
+	fi
 	@grep -E '^(eco|drc)' build/$(1)/8_eco.rpt
 
 # FINAL VIEWS

@@ -1,5 +1,6 @@
 source $::env(FLOW_LIB)/platform.tcl
 source $::env(SETUP)
+source $::env(FLOW_LIB)/abstract.tcl
 
 set role $::env(VIEW_CORNER)
 set corner [dict get {slow SS typical TT fast FF} $role]
@@ -33,5 +34,5 @@ set_propagated_clock [all_clocks]
 # VIEWS
 write_timing_model -library_name ${design_top}_$role -cell_name $design_top $view_dir/${design_top}_$role.lib
 if {$role eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
+  write_block_abstract $view_dir/$design_top.lef
 }

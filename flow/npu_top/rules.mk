@@ -14,7 +14,7 @@ tile_view_env = TILE_DB=$(TILE_ABSTRACT_DB) TILE_SDC=$(TILE_ABSTRACT_SDC) TILE_C
 
 $(TILE_VIEWS)/views.inputs: $(TILE_ABSTRACT_DB) FORCE
 	@$(STAMP) $@ "$(TOOLS)" "$(FLOW_HOME)" "TILE_CLOCK_BUILT=$(TILE_CLOCK_BUILT)" -- $(TILE_ABSTRACT_DB) \
-	  $(TILE_ABSTRACT_SDC) flow/npu_top/tile_abstract.tcl flow/lib/platform.tcl flow/npu_tile/setup.tcl
+	  $(TILE_ABSTRACT_SDC) flow/npu_top/tile_abstract.tcl flow/lib/abstract.tcl flow/lib/platform.tcl flow/npu_tile/setup.tcl
 
 $(TILE_VIEWS)/npu_tile_%.lib: $(TILE_VIEWS)/views.inputs
 	@mkdir -p $(TILE_VIEWS)/logs
@@ -76,7 +76,7 @@ npu_top-bumps: build/npu_top/2_floorplan.odb
 # session of its own. The tile's are the views above.
 npu_top_views := build/npu_top/views/npu_top.lef $(foreach role,slow typical fast,build/npu_top/views/npu_top_$(role).lib)
 
-build/npu_top/views/npu_top_%.lib: build/npu_top/final/npu_top.odb flow/lib/views.tcl
+build/npu_top/views/npu_top_%.lib: build/npu_top/final/npu_top.odb flow/lib/views.tcl flow/lib/abstract.tcl
 	@mkdir -p build/npu_top/views/logs
 	$(npu_top_env) VIEW_CORNER=$* $(OPENROAD_RUN) flow/lib/views.tcl > build/npu_top/views/logs/$*.log 2>&1 \
 	  || (tail -20 build/npu_top/views/logs/$*.log; exit 1)

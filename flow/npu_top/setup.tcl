@@ -33,6 +33,17 @@ set max_slvt_share 0.35
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFLQN* SDF* ICG* DHL* DLL*}
 set abc_script speed
 
+# Register arrays are mapped to flops ahead of synth, with no port merged into a wider one. synth's
+# own memory pass merges the requantizer's partial_1 (four tokens of two 28-bit halves) into two
+# words of 112 bits, so its registers lose the names that sign-off's comparison with the RTL pairs.
+if {[info commands synth] ne "" && [info commands yosys_synth] eq ""} {
+  rename synth yosys_synth
+  proc synth {args} {
+    memory -nowiden
+    yosys_synth {*}$args
+  }
+}
+
 # FLOORPLAN
 # Tiles in two columns of four either side of the spine, row 0 at the south band. Every size is a
 # multiple of the 0.054 um site and the 0.27 um row, so the tiles sit on the row grid. The core keeps

@@ -1,5 +1,6 @@
 source flow/lib/platform.tcl
 source flow/npu_tile/setup.tcl
+source flow/lib/abstract.tcl
 
 set role $::env(ABSTRACT_CORNER)
 set corner [dict get {slow SS typical TT fast FF} $role]
@@ -82,7 +83,7 @@ if {!$::clock_tree_built} {
 
 # The LEF does not depend on the corner, so only the slow session writes it.
 if {$role eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
+  write_block_abstract $out_dir/$design_top.lef
 }
 
 report_checks -path_delay max -format end -group_path_count 5
