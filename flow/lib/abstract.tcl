@@ -2,9 +2,9 @@
 # write_abstract_lef -bloat_occupied_layers covers each occupied layer in one obstruction, pins
 # included. The top's router then reached the tiles' edge pins from inside the obstruction and ran
 # wires along the edge across other pins, which LVS found as shorts. So on every layer that carries
-# a signal pin, the obstruction is cut back to one spacing from each such pin. The layers above and
-# below stay covered, so a pin is reached on its own layer from outside the block, and no wire can
-# run along the edge between the pins.
+# a signal pin, the obstruction is cut back to the layer's spacing from each such pin. The layers
+# above and below stay covered, so a pin is reached on its own layer from outside the block, and no
+# wire can run along the edge between the pins.
 proc write_block_abstract {lef_file} {
   write_abstract_lef -bloat_occupied_layers $lef_file
 
@@ -56,7 +56,11 @@ proc write_block_abstract {lef_file} {
     } elseif {$section eq "obs" && $keyword eq "LAYER"} {
       set layer [lindex $words 1]
     } elseif {$section eq "obs" && $keyword eq "RECT" && [dict exists $holes $layer]} {
-      set spacing [expr {double([[$tech findLayer $layer] getSpacing]) / $dbu}]
+      # The router takes an obstruction as wide metal, which needs more than the minimum spacing
+      # (M4: 72 nm against 24), so the spacing is the one for the rectangle's own width.
+      lassign [lrange $words 1 4] x1 y1 x2 y2
+      set width [expr {round(min($x2 - $x1, $y2 - $y1) * $dbu)}]
+      set spacing [expr {double([[$tech findLayer $layer] getSpacing $width $width]) / $dbu}]
       set grown [lmap box [dict get $holes $layer] {
         lassign $box x1 y1 x2 y2
         list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]
