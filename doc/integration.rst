@@ -187,6 +187,10 @@ Keep-outs
 - The abstract obstructs every layer from M1 to M9 over the block, so nothing of the chip may be
   routed or placed over it. Only a 1.08 um strip along the east edge is left out of the obstruction,
   and it holds no shapes.
+- On each layer that carries a signal pin, the obstruction is cut back around each pin by the
+  spacing that a router keeps from wide metal (72 nm on M4), so that a chip route reaches the pin on
+  its own layer from outside the block. The tile's abstract is written the same way. The abstract of
+  the last hand-off package (``runs/handoff.rst``) was written before this cut-back.
 - Inside the block each tile has a 1.08 um halo, and tile rows are 10.26 um apart. These are part of
   the block and need nothing from the chip.
 

@@ -67,6 +67,11 @@ Top, offset on parasitics  global route     -73.2     -74       +6.4      0     
 Top, offset on parasitics  detailed route   -94.7     n/a       -3.8      0           3          264,956     3f56f2c
 Top, ECO in the chain      ECO repair       +14.1     0         +10.0     0           n/a        265,055     9fe80ab
 Top, ECO in the chain      ECO route        +6.7      n/a       +4.5      0           8          265,055     9fe80ab
+Tile, fourth machine       detailed route   +23.2     0         -2.3      0           0          17,001      71cf926
+Top, 24 nm pin cut-back    placement        +16.1     0         -9.7      n/a         n/a        262,831     6948114
+Top, 24 nm pin cut-back    clock tree       +7.2      0         +8.6      n/a         n/a        264,204     6948114
+Top, 24 nm pin cut-back    global route     -2.7      -3        +8.3      0           n/a        264,556     6948114
+Top, 24 nm pin cut-back    stopped, access  n/a       n/a       n/a       0           n/a        n/a         6948114
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -125,3 +130,7 @@ The ECO-in-the-chain rows are ``make npu_top-final`` at 9fe80ab, whose ECO stage
 3f56f2c route. The repair row mixes the SPEF on unchanged nets with global-route estimates on
 changed ones, and the route row gives sign-off's worst setup at SS and hold at FF
 (``runs/npu_top_build_9fe80ab.rst``).
+The fourth-machine tile row is ``make npu_tile-final`` at 71cf926 from an empty build folder, which
+gave the 24ac895 build to the last digit. The 24 nm pin cut-back rows are ``make npu_top-final`` at
+6948114 from an empty build folder; its route stage stopped in pin access on DRT-0073 at the tiles'
+clock pins, and the cut-back became the wide-metal spacing at 8316d8c (``runs/npu_top_build_8316d8c.rst``).

@@ -42,12 +42,23 @@ session() {
   local mode=$1
   local corner=$2
   MODE=$mode CORNER=$corner TOP_NETLIST=$top_netlist TILE_NETLIST=$tile_netlist \
-    TOP_SPEF=${top_spef//CORNER/$corner} TILE_SPEF=${tile_spef//CORNER/$corner} REPORT=$out/${mode}_$corner.rpt \
+    TOP_SPEF=${top_spef//CORNER/$corner} TILE_SPEF=${tile_spef//CORNER/$corner} \
+    STITCHED_SPEF=$out/stitched_$corner.spef REPORT=$out/${mode}_$corner.rpt \
     sta -no_init -no_splash -exit scripts/flat_timing.tcl >"$out/${mode}_$corner.log" 2>&1
 }
 
 mkdir -p "$out"
-rm -f "$out"/*.rpt "$out"/*.log
+rm -f "$out"/*.rpt "$out"/*.log "$out"/*.spef
+
+# NETS ACROSS THE TILE EDGES
+# Each SPEF ends at the tile's pins, so every net that crosses a tile's edge is joined from both.
+for corner in $corners; do
+  if ! python3 scripts/spef_stitch.py "${top_spef//CORNER/$corner}" "${tile_spef//CORNER/$corner}" \
+      "$out/stitched_$corner.spef"; then
+    echo "FAIL flat_timing: the nets across the tile edges could not be joined at $corner"
+    exit 1
+  fi
+done
 running=0
 for mode in $modes; do
   for corner in $corners; do

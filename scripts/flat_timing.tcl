@@ -5,12 +5,12 @@ proc fail {message} {
 }
 
 # One mode at one corner (SS or FF), set by scripts/flat_timing.sh
-foreach name {MODE CORNER TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF REPORT} {
+foreach name {MODE CORNER TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF STITCHED_SPEF REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF} {
+foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF STITCHED_SPEF} {
   if {![file isfile $::env($name)]} {
     fail "$::env($name) is missing"
   }
@@ -41,10 +41,13 @@ if {[llength $tiles] != 8} {
   fail "[llength $tiles] npu_tile instances in $::env(TOP_NETLIST), expected 8"
 }
 
+# Each SPEF ends at the tile pins, so a net that crosses a tile's edge is read again last from both
+# halves joined (scripts/spef_stitch.py). Most of the tile clock net's wire lies inside the tile.
 read_spef -reduce $::env(TOP_SPEF)
 foreach tile $tiles {
   read_spef -reduce -path [get_full_name $tile] $::env(TILE_SPEF)
 }
+read_spef -reduce $::env(STITCHED_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -52,9 +55,7 @@ set_propagated_clock [all_clocks]
 
 # ANNOTATION
 # A driver without parasitics is timed as an ideal wire, so one with loads
-# fails the run. Nets that cross a tile's edge are only partly annotated,
-# because each SPEF ends at the tile pin. The tile's port buffers sit at its
-# pins, so the wire left out is short, and those nets are counted only.
+# fails the run. Partly annotated drivers are counted only.
 proc has_loads {name} {
   set pin [get_pins -quiet $name]
   set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]

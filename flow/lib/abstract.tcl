@@ -1,10 +1,9 @@
 # ABSTRACT LEF
 # write_abstract_lef -bloat_occupied_layers covers each occupied layer in one obstruction, pins
-# included. The top's router then reached the tiles' edge pins from inside the obstruction and ran
-# wires along the edge across other pins, which LVS found as shorts. So on every layer that carries
-# a signal pin, the obstruction is cut back to the layer's spacing from each such pin. The layers
-# above and below stay covered, so a pin is reached on its own layer from outside the block, and no
-# wire can run along the edge between the pins.
+# included. On every layer that carries a signal pin, the obstruction is cut back around each such
+# pin by the spacing that the router keeps from it. The layers above and below stay covered, so a
+# router outside the block reaches an edge pin on its own layer from outside, and the strips between
+# the pins stay obstructed, so no wire can run along the edge across them.
 proc write_block_abstract {lef_file} {
   write_abstract_lef -bloat_occupied_layers $lef_file
 

@@ -26,8 +26,19 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   8a342a5 and 9d273fe builds up to the clock tree and part from them at the global route's repair,
   which repeats on this machine. Those two builds gave setup +23.8 ps and hold +9.7 ps
   (`runs/npu_tile_signoff_8a342a5.rst`, `runs/npu_tile_signoff_9d273fe.rst`).
-- The top was laid out by `make npu_top-final` at 3f56f2c, from its clock stage on, on the tile of
-  24ac895 (`runs/npu_top_build_3f56f2c.rst`). Its synthesis, floorplan, placement and scan stages are
+- The tile was built again by make from an empty build folder on a new machine at 71cf926 and gave
+  the 24ac895 build to the last digit (`runs/npu_top_build_8316d8c.rst`).
+- The last finished layout of the top is the one of 9fe80ab, and every top figure below comes from
+  it. Since then the top's flow has changed at the causes of its misses
+  (`runs/npu_top_build_8316d8c.rst`): the tile abstract's M4 obstruction is cut back around each
+  signal pin, so the top reaches the edge pins from outside the tile only; register arrays are mapped
+  without port widening ahead of synthesis, so `partial_1` keeps the names that the `rtl` check pairs
+  (it passes on the new synthesized netlist); and the ECO stage runs a second pass on the extraction
+  of its own route. The flat-timing script joins both halves of every net across a tile edge. The
+  top was being laid out again from its synthesis with these changes at 8316d8c when this README was
+  written, and that layout has not reached sign-off.
+- The 9fe80ab layout was laid out by `make npu_top-final` at 3f56f2c, from its clock stage on, on the
+  tile of 24ac895 (`runs/npu_top_build_3f56f2c.rst`). Its synthesis, floorplan, placement and scan stages are
   those of the b4d94fa build, which ran from an empty build folder (`runs/npu_top_build_b4d94fa.rst`).
   At 9fe80ab the final views come from the ECO stage on that route (`runs/npu_top_build_9fe80ab.rst`).
   The ECO reads the route's extracted parasitics, makes a fresh resistance-aware global route, repairs
@@ -39,7 +50,7 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   the pending row of the earlier layout as stale, and passes once it is removed
   (`signoff run --only slack`). LVS finds one short at tile 3's east edge, where the router left 6
   short markers. Eleven pins are over the slew limit at SS, and the `rtl` check still misses.
-- The `rtl` check pairs registers by name, and the synthesized netlist names the requantizer's
+- The `rtl` check pairs registers by name, and the 9fe80ab synthesized netlist names the requantizer's
   `partial_1` array as two words of 112 bits where the check's reading of the RTL has four of 56, so
   92 registers differ. `equiv` and `gatesim` pass on the same netlists.
 - The chip's clock runs 505.7 to 584.0 ps from the pin with 78.3 ps of skew. Every stream check passes
@@ -81,7 +92,7 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
 | Chip clock insertion and skew | at most 595 ps root to flop, 100 ps | 505.7 to 584.0 ps, skew 78.3 ps, routed and extracted | `scripts/check_clock_tree.tcl`, 9fe80ab |
 | Scan chains, tile | 8 within 5%, scan wire at most 6% | 803 or 804 flops, scan wire 3.47% routed; shift simulation of every chain passes on the final netlist | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 24ac895 |
 | Scan chains, top | 8 within 5%, scan wire at most 6%, lockup latches | segments of 1,301 or 1,302 flops, chains of 7,725 to 7,734, scan wire 4.19% routed; shift simulation of every chain passes on the routed netlists, against `doc/scan_chains.rst` | `scripts/check_scan_chains.py`, `scripts/scan_shift.py`, 9fe80ab |
-| Flat timing across the hierarchy | no violation in four modes, SS and FF | setup +3.6 ps at SS; hold -1.1 ps at FF in func, capture and mbist inside four tiles (open) | `scripts/flat_timing.sh`, 9fe80ab |
+| Flat timing across the hierarchy | no violation in four modes, SS and FF | setup +3.6 ps at SS; hold -1.1 ps at FF in func, capture and mbist inside four tiles, with the nets across the tile edges read from the top's half only (open; the script now joins both halves) | `scripts/flat_timing.sh`, 9fe80ab |
 | Stream ports against the fabric's endpoints at 595 ps | 480 ps in and 430 ps out from the fabric's endpoints | input setup +42.7 ps at SS, output hold +61.7 ps at FF, input hold +8.1 ps at FF, func | `scripts/stream_ports.tcl`, 9fe80ab (`runs/npu_top_build_9fe80ab.rst`) |
 | MBIST in simulation | under 20,000 core cycles, every macro | 2,593 cycles on the routed netlists, faulted macros flagged exactly | `scripts/mbist_netlist.py`, 9fe80ab |
 
@@ -91,30 +102,38 @@ views, so every figure that crosses a macro is an estimate. The tile's figures c
 repair; no file that the tile's stages read has changed since 8a342a5. The top's routed figures come
 from `make npu_top-final` at 9fe80ab, whose ECO stage ran on the route of the 3f56f2c build, from
 the full sign-off run with `--record` on it and from the project's scripts on it
-(`runs/npu_top_build_9fe80ab.rst`). Later commits change documents and one comment in `flow/lib/eco.tcl`, which makes
-`make` rerun the top's ECO and final stages.
+(`runs/npu_top_build_9fe80ab.rst`). The flow changes from 6948114 on make `make` lay the top out
+again from its synthesis.
 
 ### Open
 
 The pending rows carry the figures of the top laid out at 9fe80ab.
 
 - LVS: one short, `gen_row[3].u_broadcast.data[469]` to `gen_row[3].u_merge.left_data[16]` at tile
-  3's east edge (152.8, 891.5 um). The second net runs from the tile's `drain_data[16]` pin along the
-  edge, within reach of the pins, on M4 to M6, and crosses the `in_data[469]` pin. The ea94720 route
-  had a short of the same kind at tile 2's east edge. A second route of the nets in markers, with
-  the other wires kept, made the same shorts again, so the cause is the pin access at the tile's edge
-  and not the route's iteration limit.
+  3's east edge (152.8, 891.5 um). The tile abstract covered its M4 pins with its M3 to M6
+  obstruction, so the router reached them from inside it and ran a wire along the edge across the
+  pins. The abstract now cuts the M4 obstruction back around each signal pin, which has not been
+  through a finished route yet.
 - Routing: those 6 short markers and 2 M3 spacing faults at VSS via stacks (208.9, 15.1 um;
-  187.5, 74.0 um).
+  187.5, 74.0 um). The ECO's second pass now routes the nets in markers again.
 - Top slew: 11 pins over 0.32 ns at SS in every mode, none at TT or FF. The worst is `wire34842/Y`
-  at 0.399 ns, and 7 of them are outputs of repeaters that the ECO's repair placed on long nets.
+  at 0.399 ns, and 7 of them are outputs of repeaters that the ECO's repair placed on long nets. The
+  ECO's second pass repairs on the extraction of its own route. On a copy of the routed tile it took
+  27 slew misses to 1 (0.9 ps over), so one pass does not always clear every pin.
 - Flat timing: hold -1.1 ps at FF in func, capture and mbist inside tiles 2, 3, 6 and 7, on their
-  own scan links into `g_bank[15].u_bank.read_done`, which the tile alone meets by 5.2 ps. Setup at
-  SS is +3.6 ps, below the +7.9 ps of the ea94720 layout.
-- Register matching with the RTL (`rtl`): the synthesized netlist names the requantizer's
+  own scan links into `g_bank[15].u_bank.read_done`. The flat run read each net across a tile edge
+  from the top's SPEF alone, and the tile clock net lost its 9.4 fF of wire inside the tile.
+  `scripts/spef_stitch.py` now joins both halves. On the global-route database of 8316d8c the path
+  went from -0.98 to +9.68 ps with it. It has not run on final netlists. Setup at SS is +3.6 ps,
+  below the +7.9 ps of the ea94720 layout.
+- Register matching with the RTL (`rtl`): the 9fe80ab synthesized netlist names the requantizer's
   `partial_1` as two words of 112 bits where sign-off's reading of the RTL has four of 56, so 92
-  registers paired by name differ. `equiv` and `gatesim` pass. The synthesis is the b4d94fa build's
-  on this machine, and the 7a001f1 synthesis on the earlier machine passed the check.
+  registers paired by name differ. synth's memory pass had widened the array's ports. The top now
+  maps its register arrays with `memory -nowiden` ahead of synth, and `signoff run --only rtl`
+  passes on that synthesized netlist.
+- The top's layout with these changes, started from its synthesis at 8316d8c, had not reached its ECO
+  stage when this README was written. A whole top build from an empty folder takes about 70 minutes
+  to the global route, about an hour for each of the two full routes, and sign-off about two hours.
 - The final stage's own report reads the constraints before the SPEF, since its script is shared
   with the signed-off tile, so it takes the stream offset without parasitics and reports -190.2 ps of
   setup and -182.7 ps of hold on the stream ports. Sign-off and the project's scripts read the SPEF
@@ -153,7 +172,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_H
 | `make handoff-package`, `make check-views` | The package alone (GDS with the tiles merged, LEF, Liberty SS/TT/FF, netlists, SPEF SS/TT/FF, a stand-alone SDC per mode, manifest), and each view read back by a tool that uses it |
 | `make check-views-fails` | The read-back on broken copies of the views, each of which must fail |
 | `make scan-chain-order` | Writes `doc/scan_chains.rst` (chip chains, tile chains, lockup latches, MBIST flag order) from the final netlists |
-| `make npu_top-eco`, `make npu_tile-eco` | ECO on the routed block: a fresh resistance-aware global route, slew, setup and hold repair on its extracted parasitics, then a second full detailed route and fill; the top's final views come from it, the tile's from its route stage (see `runs/npu_top_build_9fe80ab.rst`) |
+| `make npu_top-eco`, `make npu_tile-eco` | ECO on the routed block: a fresh resistance-aware global route, slew, setup and hold repair on its extracted parasitics, a second full detailed route, then a second pass on that route's extraction that repairs what still misses and routes only the changed nets and the nets in markers; the top's final views come from it, the tile's from its route stage (`runs/npu_top_build_9fe80ab.rst`, `runs/npu_top_build_8316d8c.rst`) |
 | `make early-npu_tile` | `signoff run --early` on the placed tile |
 | `make check-floorplan` | The placed databases against the floorplan targets |
 | `make -k checks` | The project's own checks on the final databases and netlists: four-state reset, Vt share, utilization, clock tree, scan chains, the chain tracer's broken cases, scan shift and MBIST against `doc/scan_chains.rst`, flat timing |
