@@ -91,7 +91,9 @@ Router markers              0               0, 1,503 s, 19.2 GB
 ==========================  ==============  ==============
 
 The remaining miss is a net whose route came out longer than its global route, so one pass does
-not always clear every pin. The top's stage has not run the pass yet.
+not always clear every pin. This run repaired hold to the tile's 15 ps margin. The pass now repairs
+with no margin, only what its extraction shows over a limit, since the top's 45% slew margin would
+buffer every routed net above 55% of its limit again. The top's stage has not run the pass yet.
 
 Flat timing, hold inside the tiles
 ----------------------------------

@@ -129,8 +129,15 @@ if {!$keep_wires && [info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
 
 # REPAIR
 # On the extracted parasitics, so the long nets whose routes came out slower than their estimate are
-# seen as they are. The second pass repairs timing only where its extraction shows a miss, so that it
-# changes few nets around the kept wires.
+# seen as they are. The second pass repairs only what its extraction shows over a limit, with no
+# margin, so that it changes few nets around the kept wires: with the top's 45% slew margin every
+# routed net above 55% of its limit would be buffered again.
+if {$keep_wires} {
+  set slew_margin 0
+  set cap_margin 0
+  set setup_margin 0
+  set hold_margin 0
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {!$keep_wires || $worst_setup < 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
