@@ -126,6 +126,8 @@ on final netlists has not been run with it.
 Layout at 8316d8c
 -----------------
 
+The route stage's database is pictured in ``runs/npu_top_route_8316d8c.png``.
+
 ==============  ==========  =========  ==========  ===============================================
 Stage           Setup (ps)  Hold (ps)  Cells       Other
 ==============  ==========  =========  ==========  ===============================================
@@ -133,9 +135,25 @@ Synthesis       +219.5      -14.5      41,486      netlist timing
 Placement       +16.1       -9.7       44,986      80% utilization
 Scan            -37.6       -8.5       45,716      chains of 7,725 to 7,734 flops, 73 lockup latches
 Clock tree      +7.2        +8.6       57,581      9,714 hold buffers, worst hold -100.4 to +10.0 ps
-Global route    -2.7        +8.3       60,256      no overflow, 1,086 slew buffers, 1,231 hold
-                                                   buffers
+Global route    -2.7        +8.3       60,256      no overflow, 1,043,129 um, 1,086 slew buffers,
+                                                   1,231 hold buffers
+Detailed route  n/a         n/a        60,256      21 markers after iteration 7, 8 threads,
+                                                   3,521 s
 ==============  ==========  =========  ==========  ===============================================
 
-These figures are from the first start of this session, with the 24 nm cut-back, whose route stage
-stopped on DRT-0073. The second start, with the 72 nm cut-back, reran the top from its floorplan.
+The first start of this session, with the 24 nm cut-back, gave the same figures to the last digit up
+to the global route, and its route stage stopped on DRT-0073. The second start, with the 72 nm
+cut-back, reran the top from its floorplan. Its route completed pin access for all 4,323 pins of
+the 509 unique instance patterns, tiles included, and its markers went 13,576, 2,376, 1,724, 106,
+42, 23, 22 and 21::
+
+  Metal Spacing    M3  17   each a signal net against VSS (via stacks in the spine and the south band)
+  Short            M3   3   net20249 to VSS (187.5, 3.2 um), net22515 to VDD twice (160.4, 2.4 and 3.0 um)
+  Lef58EolKeepOut  M3   1   net19999 against VSS (154.7, 449.8 um)
+
+No marker lies within 1 um of a tile's spine edge (x = 152.9 um on the left column, 192.9 um on the
+right), where the route stage of ea94720 and the ECO route of 9fe80ab left their shorts. Every
+marker is on M3 against the supply grid, as the two M3 spacing faults of 9fe80ab were, but there are
+21 of them where the 3f56f2c route left 3. The ECO's first pass routes the top again in full, and its
+second pass routes the nets in markers again. Both were running when this record was written, and
+the final stage and sign-off had not run.

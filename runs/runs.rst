@@ -72,6 +72,8 @@ Top, 24 nm pin cut-back    placement        +16.1     0         -9.7      n/a   
 Top, 24 nm pin cut-back    clock tree       +7.2      0         +8.6      n/a         n/a        264,204     6948114
 Top, 24 nm pin cut-back    global route     -2.7      -3        +8.3      0           n/a        264,556     6948114
 Top, 24 nm pin cut-back    stopped, access  n/a       n/a       n/a       0           n/a        n/a         6948114
+Top, 72 nm pin cut-back    global route     -2.7      -3        +8.3      0           n/a        264,556     8316d8c
+Top, 72 nm pin cut-back    detailed route   n/a       n/a       n/a       0           21         264,556     8316d8c
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
@@ -134,3 +136,6 @@ The fourth-machine tile row is ``make npu_tile-final`` at 71cf926 from an empty 
 gave the 24ac895 build to the last digit. The 24 nm pin cut-back rows are ``make npu_top-final`` at
 6948114 from an empty build folder; its route stage stopped in pin access on DRT-0073 at the tiles'
 clock pins, and the cut-back became the wide-metal spacing at 8316d8c (``runs/npu_top_build_8316d8c.rst``).
+The 72 nm rows are ``make npu_top-final`` at 8316d8c from the floorplan on, which repeated the
+6948114 figures to the global route; its 21 markers are all on M3 against the supply grid, none at a
+tile edge, and its ECO and final stages had not finished when the row was written.

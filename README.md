@@ -36,7 +36,7 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   (it passes on the new synthesized netlist); and the ECO stage runs a second pass on the extraction
   of its own route. The flat-timing script joins both halves of every net across a tile edge. The
   top was being laid out again from its synthesis with these changes at 8316d8c when this README was
-  written, and that layout has not reached sign-off.
+  written, and that layout has not reached sign-off. Its route stage left no marker at a tile edge.
 - The 9fe80ab layout was laid out by `make npu_top-final` at 3f56f2c, from its clock stage on, on the
   tile of 24ac895 (`runs/npu_top_build_3f56f2c.rst`). Its synthesis, floorplan, placement and scan stages are
   those of the b4d94fa build, which ran from an empty build folder (`runs/npu_top_build_b4d94fa.rst`).
@@ -115,7 +115,8 @@ The pending rows carry the figures of the top laid out at 9fe80ab.
   pins. The abstract now cuts the M4 obstruction back around each signal pin, which has not been
   through a finished route yet.
 - Routing: those 6 short markers and 2 M3 spacing faults at VSS via stacks (208.9, 15.1 um;
-  187.5, 74.0 um). The ECO's second pass now routes the nets in markers again.
+  187.5, 74.0 um). The ECO's second pass now routes the nets in markers again. The route stage of
+  8316d8c left 21 M3 markers against the supply grid and none at a tile edge.
 - Top slew: 11 pins over 0.32 ns at SS in every mode, none at TT or FF. The worst is `wire34842/Y`
   at 0.399 ns, and 7 of them are outputs of repeaters that the ECO's repair placed on long nets. The
   ECO's second pass repairs on the extraction of its own route. On a copy of the routed tile it took
@@ -131,8 +132,11 @@ The pending rows carry the figures of the top laid out at 9fe80ab.
   registers paired by name differ. synth's memory pass had widened the array's ports. The top now
   maps its register arrays with `memory -nowiden` ahead of synth, and `signoff run --only rtl`
   passes on that synthesized netlist.
-- The top's layout with these changes, started from its synthesis at 8316d8c, had not reached its ECO
-  stage when this README was written. A whole top build from an empty folder takes about 70 minutes
+- The top's layout with these changes, started from its synthesis at 8316d8c, was in its ECO stage
+  when this README was written. Its route stage completed pin access at every tile pin and left 21
+  markers, none at a tile edge, all on M3 against the supply grid (17 spacing faults, 3 shorts and
+  one end-of-line keep-out), where the 3f56f2c route left 3. The ECO routes the top again and then
+  the nets in markers. A whole top build from an empty folder takes about 70 minutes
   to the global route, about an hour for each of the two full routes, and sign-off about two hours.
 - The final stage's own report reads the constraints before the SPEF, since its script is shared
   with the signed-off tile, so it takes the stream offset without parasitics and reports -190.2 ps of
