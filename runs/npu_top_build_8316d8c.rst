@@ -151,6 +151,12 @@ the 509 unique instance patterns, tiles included, and its markers went 13,576, 2
   Short            M3   3   net20249 to VSS (187.5, 3.2 um), net22515 to VDD twice (160.4, 2.4 and 3.0 um)
   Lef58EolKeepOut  M3   1   net19999 against VSS (154.7, 449.8 um)
 
+At the three markers that we looked at (187.5, 910.5; 176.5, 438.0; 187.5, 3.2 um), the supply shape
+is a via stack from the M2 rail to an M7 strap, whose VIA23, VIA34 and VIA45 arrays have seven cuts
+at 78 nm and leave an M3 bar of about 0.50 by 0.03 um across some fourteen M3 tracks. The signal
+wires beside these bars are the markers. This was not changed in this round, since the grid is
+built in the floorplan stage.
+
 No marker lies within 1 um of a tile's spine edge (x = 152.9 um on the left column, 192.9 um on the
 right), where the route stage of ea94720 and the ECO route of 9fe80ab left their shorts. Every
 marker is on M3 against the supply grid, as the two M3 spacing faults of 9fe80ab were, but there are

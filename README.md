@@ -116,7 +116,9 @@ The pending rows carry the figures of the top laid out at 9fe80ab.
   through a finished route yet.
 - Routing: those 6 short markers and 2 M3 spacing faults at VSS via stacks (208.9, 15.1 um;
   187.5, 74.0 um). The ECO's second pass now routes the nets in markers again. The route stage of
-  8316d8c left 21 M3 markers against the supply grid and none at a tile edge.
+  8316d8c left 21 M3 markers against the supply grid and none at a tile edge. Those we looked at
+  lie beside the 0.5 um M3 bars of the seven-cut via stacks from the M2 rails to the M7 straps,
+  which the floorplan stage builds.
 - Top slew: 11 pins over 0.32 ns at SS in every mode, none at TT or FF. The worst is `wire34842/Y`
   at 0.399 ns, and 7 of them are outputs of repeaters that the ECO's repair placed on long nets. The
   ECO's second pass repairs on the extraction of its own route. On a copy of the routed tile it took
