@@ -24,19 +24,22 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   setup +23.2 ps, hold +5.2 ps, IR 0.28%, clock slew 42.4 ps, DRC and LVS clean, and its clock is
   252.1 to 288.7 ps from its pin (`runs/npu_tile_signoff_24ac895.rst`). Its stages match the
   8a342a5 and 9d273fe builds up to the clock tree and part from them at the global route's repair,
-  which repeats on this machine. Those two builds gave setup +23.8 ps and hold +9.7 ps
+  which repeats on the machines since. Those two builds gave setup +23.8 ps and hold +9.7 ps
   (`runs/npu_tile_signoff_8a342a5.rst`, `runs/npu_tile_signoff_9d273fe.rst`).
 - The tile was built again by make from an empty build folder on a new machine at 71cf926 and gave
   the 24ac895 build to the last digit (`runs/npu_top_build_8316d8c.rst`).
 - The last finished layout of the top is the one of 9fe80ab, and every top figure below comes from
   it. Since then the top's flow has changed at the causes of its misses
-  (`runs/npu_top_build_8316d8c.rst`): the tile abstract's M4 obstruction is cut back around each
-  signal pin, so the top reaches the edge pins from outside the tile only; register arrays are mapped
-  without port widening ahead of synthesis, so `partial_1` keeps the names that the `rtl` check pairs
-  (it passes on the new synthesized netlist); and the ECO stage runs a second pass on the extraction
-  of its own route. The flat-timing script joins both halves of every net across a tile edge. The
-  top was being laid out again from its synthesis with these changes at 8316d8c when this README was
-  written, and that layout has not reached sign-off. Its route stage left no marker at a tile edge.
+  (`runs/npu_top_build_8316d8c.rst`):
+  - The tile abstract's M4 obstruction is cut back around each signal pin, so the top reaches the
+    edge pins from outside the tile only.
+  - Register arrays are mapped without port widening ahead of synthesis, so `partial_1` keeps the
+    names that the `rtl` check pairs. The check passes on the new synthesized netlist.
+  - The ECO stage runs a second pass on the extraction of its own route.
+  - The flat-timing script joins both halves of every net across a tile edge.
+- The top was being laid out again from its synthesis with these changes at 8316d8c when this README
+  was written, and that layout has not reached sign-off. Its route stage left no marker at a tile
+  edge.
 - The 9fe80ab layout was laid out by `make npu_top-final` at 3f56f2c, from its clock stage on, on the
   tile of 24ac895 (`runs/npu_top_build_3f56f2c.rst`). Its synthesis, floorplan, placement and scan stages are
   those of the b4d94fa build, which ran from an empty build folder (`runs/npu_top_build_b4d94fa.rst`).
@@ -98,8 +101,9 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
 
 Figures are from the runs and commits named. SRAM timing and power rest on the typical-only fakeram
 views, so every figure that crosses a macro is an estimate. The tile's figures come from its build at
-24ac895 on this machine, whose stages part from the 8a342a5 and 9d273fe builds at the global route's
-repair; no file that the tile's stages read has changed since 8a342a5. The top's routed figures come
+24ac895 on an earlier machine, whose stages part from the 8a342a5 and 9d273fe builds at the global
+route's repair. No file that the tile's stages read has changed since 8a342a5, and the build of
+71cf926 on this machine repeats 24ac895. The top's routed figures come
 from `make npu_top-final` at 9fe80ab, whose ECO stage ran on the route of the 3f56f2c build, from
 the full sign-off run with `--record` on it and from the project's scripts on it
 (`runs/npu_top_build_9fe80ab.rst`). The flow changes from 6948114 on make `make` lay the top out
