@@ -139,6 +139,10 @@ Global route    -2.7        +8.3       60,256      no overflow, 1,043,129 um, 1,
                                                    1,231 hold buffers
 Detailed route  n/a         n/a        60,256      21 markers after iteration 7, 8 threads,
                                                    3,521 s
+ECO, on SPEF    +2.3        -17.6      60,256      flow SDC, ``scan_en`` free
+ECO repair      +1.8        +10.0      61,464      1,051 slew misses at the 45% margin, 757
+                                                   buffers in 825 nets, 226 cells resized, 450
+                                                   hold buffers in one call
 ==============  ==========  =========  ==========  ===============================================
 
 The first start of this session, with the 24 nm cut-back, gave the same figures to the last digit up
@@ -160,6 +164,7 @@ built in the floorplan stage.
 No marker lies within 1 um of a tile's spine edge (x = 152.9 um on the left column, 192.9 um on the
 right), where the route stage of ea94720 and the ECO route of 9fe80ab left their shorts. Every
 marker is on M3 against the supply grid, as the two M3 spacing faults of 9fe80ab were, but there are
-21 of them where the 3f56f2c route left 3. The ECO's first pass routes the top again in full, and its
-second pass routes the nets in markers again. Both were running when this record was written, and
-the final stage and sign-off had not run.
+21 of them where the 3f56f2c route left 3. The ECO's first pass repaired on the route's extraction
+(the repair row mixes the SPEF on unchanged nets with global-route estimates on changed ones) and
+was routing the top again in full when this record was written. Its second pass, the final stage
+and sign-off had not run.

@@ -74,6 +74,7 @@ Top, 24 nm pin cut-back    global route     -2.7      -3        +8.3      0     
 Top, 24 nm pin cut-back    stopped, access  n/a       n/a       n/a       0           n/a        n/a         6948114
 Top, 72 nm pin cut-back    global route     -2.7      -3        +8.3      0           n/a        264,556     8316d8c
 Top, 72 nm pin cut-back    detailed route   n/a       n/a       n/a       0           21         264,556     8316d8c
+Top, 72 nm pin cut-back    ECO repair       +1.8      0         +10.0     0           n/a        n/a         8316d8c
 =========================  ===============  ========  ========  ========  ==========  =========  ==========  =========
 
 Hold is before hold repair at placement, and after it at the clock tree and global route. The top's
