@@ -164,7 +164,7 @@ built in the floorplan stage.
 No marker lies within 1 um of a tile's spine edge (x = 152.9 um on the left column, 192.9 um on the
 right), where the route stage of ea94720 and the ECO route of 9fe80ab left their shorts. Every
 marker is on M3 against the supply grid, as the two M3 spacing faults of 9fe80ab were, but there are
-21 of them where the 3f56f2c route left 3. The ECO's first pass repaired on the route's extraction
+21 of them, where the 3f56f2c route left 3 markers in all. The ECO's first pass repaired on the route's extraction
 (the repair row mixes the SPEF on unchanged nets with global-route estimates on changed ones) and
 was routing the top again in full when this record was written. Its second pass, the final stage
 and sign-off had not run.

@@ -141,7 +141,7 @@ The pending rows carry the figures of the top laid out at 9fe80ab.
 - The top's layout with these changes, started from its synthesis at 8316d8c, was in its ECO stage
   when this README was written. Its route stage completed pin access at every tile pin and left 21
   markers, none at a tile edge, all on M3 against the supply grid (17 spacing faults, 3 shorts and
-  one end-of-line keep-out), where the 3f56f2c route left 3. The ECO routes the top again and then
+  one end-of-line keep-out), where the 3f56f2c route left 3 markers in all. The ECO routes the top again and then
   the nets in markers. A whole top build from an empty folder takes about 70 minutes
   to the global route, about an hour for each of the two full routes, and sign-off about two hours.
 - The final stage's own report reads the constraints before the SPEF, since its script is shared
