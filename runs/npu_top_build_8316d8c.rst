@@ -166,5 +166,16 @@ right), where the route stage of ea94720 and the ECO route of 9fe80ab left their
 marker is on M3 against the supply grid, as the two M3 spacing faults of 9fe80ab were, but there are
 21 of them, where the 3f56f2c route left 3 markers in all. The ECO's first pass repaired on the route's extraction
 (the repair row mixes the SPEF on unchanged nets with global-route estimates on changed ones) and
-was routing the top again in full when this record was written. Its second pass, the final stage
-and sign-off had not run.
+routed the top again in full: 2 markers after iteration 7, both M3 spacing faults against VSS
+(165.6, 438.0 um; 165.9, 67.0 um), in 3,898 s. Its second pass read that route's extraction (4 slew
+misses, setup -8.6 ps from ``s_axis_tvalid`` into a stream-input clock gate on the flow's SDC, hold
++4.2 ps, 2 markers), resized one cell and swapped one to another threshold, and dropped the wires of
+7 nets, keeping 63,155. Its route then stopped in its third iteration (335 and 267 markers after the
+first two)::
+
+  [ERROR DRT-1231] Pin gen_row\[2\].u_merge.u_left_buffer.entries\[284\]_reg/D does not have access point
+
+This is the failure that a route with kept wires had after a large repair (``runs/npu_top_eco_trunk.rst``),
+here after a change of 2 cells, on a pin that the pass did not touch. The copy of the routed tile
+had routed through the same pass. So ``make npu_top-final`` at 8316d8c stops in the ECO stage, and
+the final stage and sign-off did not run.

@@ -38,8 +38,8 @@ The tile is signed off; the top is not. The RTL is frozen at 9991bad (changes si
   - The ECO stage runs a second pass on the extraction of its own route.
   - The flat-timing script joins both halves of every net across a tile edge.
 - The top was being laid out again from its synthesis with these changes at 8316d8c when this README
-  was written, and that layout has not reached sign-off. Its route stage left no marker at a tile
-  edge.
+  was written, and that layout stopped in the ECO's second route (DRT-1231) and has not reached
+  sign-off. Its route stage left no marker at a tile edge.
 - The 9fe80ab layout was laid out by `make npu_top-final` at 3f56f2c, from its clock stage on, on the
   tile of 24ac895 (`runs/npu_top_build_3f56f2c.rst`). Its synthesis, floorplan, placement and scan stages are
   those of the b4d94fa build, which ran from an empty build folder (`runs/npu_top_build_b4d94fa.rst`).
@@ -138,11 +138,14 @@ The pending rows carry the figures of the top laid out at 9fe80ab.
   registers paired by name differ. synth's memory pass had widened the array's ports. The top now
   maps its register arrays with `memory -nowiden` ahead of synth, and `signoff run --only rtl`
   passes on that synthesized netlist.
-- The top's layout with these changes, started from its synthesis at 8316d8c, was in its ECO stage
-  when this README was written. Its route stage completed pin access at every tile pin and left 21
+- The top's layout with these changes, started from its synthesis at 8316d8c, stopped in its ECO
+  stage. Its route stage completed pin access at every tile pin and left 21
   markers, none at a tile edge, all on M3 against the supply grid (17 spacing faults, 3 shorts and
-  one end-of-line keep-out), where the 3f56f2c route left 3 markers in all. The ECO routes the top again and then
-  the nets in markers. A whole top build from an empty folder takes about 70 minutes
+  one end-of-line keep-out), where the 3f56f2c route left 3 markers in all. The ECO's full route
+  left 2 markers, both M3 spacing faults against VSS. Its second pass changed 2 cells, and its route
+  with the other wires kept then stopped on DRT-1231 at a pin that the pass did not touch, so
+  `make npu_top-final` at this commit stops in the ECO stage. The second pass's route must not keep
+  the other wires, or must be left out, before the top can be laid out to the end. A whole top build from an empty folder takes about 70 minutes
   to the global route, about an hour for each of the two full routes, and sign-off about two hours.
 - The final stage's own report reads the constraints before the SPEF, since its script is shared
   with the signed-off tile, so it takes the stream offset without parasitics and reports -190.2 ps of
